@@ -1,0 +1,180 @@
+Vologda-CGRA tile: interface
+============================
+
+This document gives what is seen at the tile's ports and registers. Cycle numbers are
+rising edges of ``clk``; AXI4-Lite signals change and are sampled at edges of
+``clk_axi``, which are every second edge of ``clk`` (see the specification, Clocks).
+
+Ports
+-----
+
+Every data, address and valid input, and every ready output, is registered at the
+boundary with no logic between pin and flop. A ready input of a sending channel
+(``s_axi_bready``, ``s_axi_rready``, ``bt_rd_rsp_ready``) drives the enables of its
+channel's valid and data registers directly.
+
+==================  ====  =====  ==========  ==================================================
+port                dir   width  clock       meaning
+==================  ====  =====  ==========  ==================================================
+clk                 in    1                  core clock, 1111 ps
+rst_n               in    1      clk         core reset, active low, synchronous
+aclk_phase          in    1      clk         1 in the core cycle that begins with an AXI4-Lite
+                                             clock edge of the SoC; alternates
+done                out   1      clk         a program has halted; held until cleared
+irq                 out   1      clk         interrupt; held until cleared
+s_axi_aresetn       in    1      clk_axi     AXI4-Lite channel reset, active low
+s_axi_awvalid       in    1      clk_axi     write address valid
+s_axi_awready       out   1      clk_axi     write address ready
+s_axi_awaddr        in    12     clk_axi     byte address
+s_axi_wvalid        in    1      clk_axi     write data valid
+s_axi_wready        out   1      clk_axi     write data ready
+s_axi_wdata         in    32     clk_axi     write data
+s_axi_wstrb         in    4      clk_axi     byte strobes
+s_axi_bvalid        out   1      clk_axi     write response valid
+s_axi_bready        in    1      clk_axi     write response ready
+s_axi_bresp         out   2      clk_axi     OKAY (0) or SLVERR (2)
+s_axi_arvalid       in    1      clk_axi     read address valid
+s_axi_arready       out   1      clk_axi     read address ready
+s_axi_araddr        in    12     clk_axi     byte address
+s_axi_rvalid        out   1      clk_axi     read data valid
+s_axi_rready        in    1      clk_axi     read data ready
+s_axi_rdata         out   32     clk_axi     read data
+s_axi_rresp         out   2      clk_axi     OKAY (0) or SLVERR (2)
+bt_wr_valid         in    1      clk         write beat valid
+bt_wr_ready         out   1      clk         write beat ready
+bt_wr_addr          in    16     clk         64-bit word address
+bt_wr_data          in    64     clk         write data
+bt_rd_req_valid     in    1      clk         read request valid
+bt_rd_req_ready     out   1      clk         read request ready
+bt_rd_req_addr      in    16     clk         64-bit word address
+bt_rd_rsp_valid     out   1      clk         read response valid
+bt_rd_rsp_ready     in    1      clk         read response ready
+bt_rd_rsp_data      out   64     clk         read data
+scan_en             in    1      clk         scan shift enable (0 in func)
+scan_in             in    16     clk         scan chain inputs
+scan_out            out   16     clk         scan chain outputs
+==================  ====  =====  ==========  ==================================================
+
+Handshakes
+----------
+
+A transfer happens at a clock edge at which valid and ready are both high. A sender
+holds valid and its data until the transfer. The receiving channels of the tile (AW,
+W, AR, block-transfer write and request) register their ready and keep a two-entry
+buffer behind it, so the ready falls one cycle after the buffer fills and a sender
+may see ready high although the tile is busy. The sending channels (B, R and
+block-transfer response) hold valid and data until the transfer and change them only
+then.
+
+While the logic behind a receiving channel is in reset, its ready is low. The ready
+rises in the first cycle in which the channel can accept, and a transfer in that
+cycle is taken.
+
+Block-transfer port
+-------------------
+
+Map
+~~~
+
+Addresses are 64-bit word addresses.
+
+================  ===================  ================================================
+address           target               layout
+================  ===================  ================================================
+0x0000 - 0x03FF   scratchpad           bank ``addr[1:0]``, row ``addr[9:2]``; 32-bit
+                                       word ``2 * addr`` is bits [31:0]
+0x1000 - 0x13FF   instruction memory   bundle ``addr[9:1]``; ``addr[0] = 0`` is bits
+                                       [63:0] (slots 0 and 1), 1 is bits [127:64]
+0x2000 - 0x27FF   context memories     entry ``addr[7:0]`` of units ``2p`` (bits
+                                       [31:0]) and ``2p + 1`` (bits [63:32]),
+                                       ``p = addr[10:8]``
+any other         none                 writes are ignored, reads return 0
+================  ===================  ================================================
+
+Context words of units that are not built (rows beyond ``ARRAY_ROWS``) are ignored on
+write and read as 0.
+
+Instruction writes: the instruction macros have no write mask, so a write with
+``addr[0] = 0`` only sets a staging register, and a write with ``addr[0] = 1`` writes
+the whole bundle with the staging register as its low half. A bundle is therefore
+written low half first. Reads return the addressed half.
+
+Order
+~~~~~
+
+The port performs the beats of both channels one at a time in the order in which they
+were accepted; a write and a read request accepted at the same edge are performed
+write first. A read therefore returns the data of every write accepted before it.
+Responses are returned in request order. At most four read requests are outstanding;
+beyond that the request ready falls.
+
+Meeting other traffic
+~~~~~~~~~~~~~~~~~~~~~
+
+=====================================================  ===========================================
+case                                                   outcome
+=====================================================  ===========================================
+a beat and slot requests on one bank in one cycle       the beat is granted first; the slots' requests
+                                                       stall (specification, Bank arbitration)
+a beat and a store's merged write on one bank           the merged write first, the beat the next
+                                                       cycle
+a beat writing a scratchpad word that a load of the    the order of the grants decides: a load
+same cycle reads                                       granted later sees the beat's data
+a write into the instruction memory while it runs      the tile stalls one cycle; the new bundle is
+                                                       fetched from its next read on
+a write into a context memory during array mode        the tile stalls one cycle; the new word is
+                                                       used from its next read on
+a beat while ``rst_n`` is asserted                     not accepted (ready low)
+=====================================================  ===========================================
+
+AXI4-Lite registers
+-------------------
+
+Byte addresses; every register is 32 bits wide and word-aligned. Write strobes select
+bytes of the R/W registers. An access to an address that is not listed, a write to a
+read-only register, or an access performed while the core is in reset gets SLVERR
+(2); a read then returns 0. Every other access gets OKAY.
+
+=======  ========  ======  ===============================================================
+offset   name      access  fields
+=======  ========  ======  ===============================================================
+0x000    CTRL      W       bit 0 START: starts the program at ENTRY if the tile is idle;
+                           ignored while busy. Reads as 0 (OKAY).
+0x004    STATUS    R/W1C   bit 0 BUSY (read-only), bit 1 DONE, bit 2 IRQ, bit 3 ARRAY
+                           (read-only). Writing 1 to DONE or IRQ clears it.
+0x008    ENTRY     R/W     bits [8:0]: first bundle of a program. Reset 0.
+0x00C    IRQ_EN    R/W     bit 0: HALT also sets IRQ. Reset 0.
+0x010    CYCLES    R       cycles of the last array run (specification, Counting)
+0x014    OPS       R       operations of the last array run
+0x018    STALLS    R       stall cycles of the last array run
+0x01C    PC        R       bits [8:0]: address of the bundle last in D
+0x020    SCRATCH   R/W     32 bits, no function. Reset 0.
+0x024    ID        R       0x4347_00RR, RR = ARRAY_ROWS
+=======  ========  ======  ===============================================================
+
+``done`` is STATUS.DONE and ``irq`` is STATUS.IRQ. HALT sets DONE, and IRQ when
+IRQ_EN is 1. Both hold until written with 1, and a set and a clear in one cycle
+leave the bit set. START while busy changes nothing.
+
+Channels and order
+~~~~~~~~~~~~~~~~~~
+
+The slave performs one access at a time. Writes need both AW and W, which may arrive
+in either order. When a write and a read are both ready to perform, the one whose
+address was accepted first goes first, and the write on a tie. Each access is
+performed once, in the core cycle after the clk_axi edge that issued it, and a read
+returns the register's value after every earlier write. A read and a write of one
+register never meet in one cycle.
+
+Resets at the ports
+~~~~~~~~~~~~~~~~~~~
+
+- ``rst_n`` alone: the AXI4-Lite channels stay up. AW, W and AR readies fall at the
+  first clk_axi edge after ``rst_n`` is sampled low, and the core enters reset one
+  clk_axi period later, so a request accepted before the readies fell is performed
+  normally. Requests taken from the buffers while the core is in reset get SLVERR.
+  Block-transfer readies are low while the core is in reset; ``done`` and ``irq`` are
+  0 then.
+- ``s_axi_aresetn`` alone: the channel readies fall, the channel buffers and any
+  owed response are dropped, and B and R valid fall. The core keeps running; an
+  access already performed keeps its effect.

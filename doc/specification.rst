@@ -1,0 +1,536 @@
+Vologda-CGRA tile: specification
+================================
+
+The design
+----------
+
+The tile is one of four identical compute tiles of a baseband and video SoC. It is a
+four-slot VLIW core whose four functional units also form the top row of a
+coarse-grained array, in the style of the ADRES processor ("Design and Tool Flow of
+Multimedia MPSoC Platforms", Section 3.1). Below the top row sit ``ARRAY_ROWS`` rows
+of four array units. In VLIW mode the top row issues 128-bit bundles from the
+instruction memory and works on the central register file. In array mode every unit
+reads one 32-bit context word from its own context memory in every cycle, and that
+word drives the unit's operation and operand selects. Both modes share the central
+register file and the load/store path to four scratchpad banks. The SoC loads
+programs, contexts and data over the block-transfer port and controls the tile over
+AXI4-Lite.
+
+The tile is closed flat in ASAP7 at 900 MHz (1111 ps) at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV, as one hardened level named ``cgra_tile``.
+
+Throughout this document a *cycle* is one period of ``clk``, and cycle numbers count
+rising edges of ``clk``. A register loaded "at the end of cycle n" changes at edge
+n+1.
+
+Sizes
+-----
+
+========================  ==========================================================
+item                      value
+========================  ==========================================================
+slots (top-row units)     4, numbered 0 to 3 from west to east
+array rows                ``ARRAY_ROWS`` (1 to 3), planned 2; row 0 is the top row
+array units               4 per row; unit ``u = 4 * row + column``
+central register file     32 registers of 32 bits (``r0`` to ``r31``), 8 read and
+                          4 write ports
+local file                4 entries of 32 bits in every array unit
+instruction memory        512 bundles of 128 bits (two 256 x 128 macros)
+context memory            256 words of 32 bits per unit, ``4 * (ARRAY_ROWS + 1)``
+                          macros
+scratchpad                four banks of 256 x 64 bits (8 KiB), 2,048 32-bit words
+throughput floor          ``3.2 * (ARRAY_ROWS + 1)`` operations per cycle (9.6 at 2)
+========================  ==========================================================
+
+``r0`` is an ordinary register. There is no hard-wired zero.
+
+VLIW mode
+---------
+
+Bundles
+~~~~~~~
+
+A bundle is 128 bits. Slot ``s`` takes bits ``[32*s+31 : 32*s]``. All four slots of a
+bundle issue together. Control operations are legal in slot 0 only. In slots 1 to 3 a
+control opcode is executed as a NOP.
+
+Operation word
+~~~~~~~~~~~~~~
+
+===========  ========  =========================================================
+bits         field     use
+===========  ========  =========================================================
+[31:26]      op        major opcode
+[25:21]      rd        destination register, or the store data register
+[20:16]      ra        first source register
+[15:11]      rb        second source register (register forms)
+[10]         simd      2 x 16-bit lanes (register ALU form)
+[4:0]        func      ALU function (register ALU form)
+[15:0]       imm       16-bit immediate (immediate forms), sign-extended
+===========  ========  =========================================================
+
+Unused bits are ignored.
+
+=====  ========  ==============================================  =========  =========
+op     name      action                                          writes rd  latency
+=====  ========  ==============================================  =========  =========
+0x00   NOP       nothing                                         no         
+0x01   ALU       ``rd = func(ra, rb)``, lanes if simd            yes        1 or 2
+0x04   LW        ``rd = mem[ra + imm]``                          yes        4
+0x05   SW        ``mem[ra + imm] = rd``                          no         
+0x06   LWA       ``rd = mem[A]``, then ``A = A + S``             yes        4
+0x07   SWA       ``mem[A] = rd``, then ``A = A + S``             no         
+0x08   SETA      ``A = ra + imm``                                no         
+0x09   SETS      ``S = ra + imm``                                no         
+0x0A   MOVHI     ``rd = {imm, ra[15:0]}``                        yes        1
+0x0B   MOVI      ``rd = imm``                                    yes        1
+0x10   HALT      stop (slot 0)                                   no         
+0x11   BR        ``pc = imm[8:0]`` (slot 0)                      no         
+0x12   BNZ       if ``ra != 0``: ``pc = imm[8:0]`` (slot 0)      no         
+0x13   BZ        if ``ra == 0``: ``pc = imm[8:0]`` (slot 0)      no         
+0x14   ARR       run the array (slot 0), see Array mode          no         
+0x20+  ALUI      ``rd = f(ra, imm)``, f = op[4:0], scalar only   yes        1 or 2
+=====  ========  ==============================================  =========  =========
+
+Every other opcode is executed as a NOP. ``mem[x]`` is the 32-bit scratchpad word at
+word address ``x[10:0]``; higher address bits are ignored. ``A`` (address) and ``S``
+(stride) are the 16-bit address registers of the slot's address generator; only bits
+[10:0] of ``A`` address the scratchpad.
+
+ALU functions
+~~~~~~~~~~~~~
+
+Every unit, top row and array rows alike, has the same ALU. A function with the simd
+bit works on two independent 16-bit lanes (lane 0 is bits [15:0]). Shifts take their
+amount from ``b[4:0]`` (scalar) or ``b[3:0]`` (both lanes). Results wrap.
+
+====  =======  ===============================================================
+code  name     result
+====  =======  ===============================================================
+0     ADD      ``a + b``
+1     SUB      ``a - b``
+2     AND      ``a & b``
+3     OR       ``a | b``
+4     XOR      ``a ^ b``
+5     SLL      ``a << b``
+6     SRL      ``a >> b``, logical
+7     SRA      ``a >> b``, arithmetic
+8     SLT      1 if ``a < b`` signed, else 0 (per lane with simd)
+9     SLTU     1 if ``a < b`` unsigned, else 0 (per lane with simd)
+10    MIN      signed minimum
+11    MAX      signed maximum
+12    MINU     unsigned minimum
+13    MAXU     unsigned maximum
+14    ABSD     ``|a - b|`` of signed values; per lane the 16-bit magnitude
+15    CLIP     ``min(max(a, ~b), b)``, signed; with ``b = 32767`` per lane it
+               saturates to Q15
+16    PASS     ``a``
+17    PACKL    ``{b[15:0], a[15:0]}``
+18    PACKH    ``{b[31:16], a[31:16]}``
+19    SWAP     ``{a[15:0], a[31:16]}``
+20    HADD     ``sext(a[15:0]) + sext(a[31:16])``
+21    MULLL    ``a[15:0] * b[15:0]``, signed 16 x 16 to 32 bits (top row only)
+22    MULLH    ``a[15:0] * b[31:16]`` (top row only)
+23    MULHL    ``a[31:16] * b[15:0]`` (top row only)
+24    MULHH    ``a[31:16] * b[31:16]`` (top row only)
+====  =======  ===============================================================
+
+The simd bit changes only codes 0 to 15. Codes 25 to 31, and the multiply codes in an
+array-row unit, give 0. Latency is 1 for every function except the multiplies, which
+take 2 (stages E and E2).
+
+Pipeline
+~~~~~~~~
+
+A bundle passes F1 (program counter to the instruction memory), F2 (memory read into
+the bundle register), D (decode, eight register reads and bypass into the operand
+registers), E (execute, address generation), then per operation:
+
+=========  ======================  ===================  =====================
+operation  stages after E          writes the file      visible to a bundle
+                                   (W) in cycle         issued (in D) at
+=========  ======================  ===================  =====================
+ALU        W                       d + 2                d + 1 or later
+multiply   E2, W                   d + 3                d + 2 or later
+load       X, M, R, W              d + 5                d + 4 or later
+store      X, M, then its write
+=========  ======================  ===================  =====================
+
+Here ``d`` is the cycle in which the producing bundle is in D. A result is visible to
+a later bundle through the bypass network from the cycle given in the last column.
+There is no interlock on data: a bundle that reads a register earlier than that sees
+the register's older value. "Older value" means the value of the most recent write
+that is visible at that cycle. Writes become visible in the order of their W cycles,
+and where two slots write one register in the same cycle the higher slot wins.
+
+Load stages: E forms the address, X crosses the crossbar and bids for the bank, M
+reads the macro, and R returns the word through the crossbar. The word reaches the
+operand registers of a bundle in D at ``d + 4`` directly from the return crossbar,
+and the file at W.
+
+Write-port collisions
+~~~~~~~~~~~~~~~~~~~~~
+
+Each slot has one write port. If a bundle in D would write in the same cycle as an
+earlier operation of the same slot (for example ``MULLL r5`` at d followed by
+``ADD r6`` at d + 1, both writing at d + 3), the decoder holds the bundle in D for one
+cycle and checks again. Hold cycles count as stall-free cycles of the program (they
+are not bank-conflict stalls). Stores, NOPs and address-generator operations do not
+write.
+
+Branches
+~~~~~~~~
+
+A branch is decided in D, with the bypassed value of ``ra``. The two bundles fetched
+behind a taken branch are discarded, so a taken branch costs two cycles. A branch that
+is not taken costs nothing. ``HALT`` in D stops fetching; the tile becomes idle when
+every operation ahead of it and in its own bundle has written, then sets ``done``.
+
+Array mode
+----------
+
+Starting and sequencing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``ARR ra, rb`` in slot 0 runs the array. ``ra`` holds four context addresses:
+``start = ra[7:0]``, ``end = ra[15:8]``, ``lstart = ra[23:16]``, ``lend = ra[31:24]``,
+and ``count = rb[15:0]`` (0 is taken as 1). The array executes one *step* per cycle,
+with the context addresses::
+
+    start, start+1, ..., lend,
+    (count - 1) more passes of lstart, ..., lend,
+    lend+1, ..., end
+
+The program must keep ``start <= lstart <= lend <= end``. The other three slots of the
+``ARR`` bundle execute as VLIW operations. The bundles behind ``ARR`` are discarded
+and fetched again after the array returns, from the address after ``ARR``.
+
+If ``ARR`` is in D in cycle ``a``, step ``k`` (counting from 0) executes in cycle
+``T(k) = a + 4 + k`` plus the stall cycles before it. The array returns to VLIW mode
+after the last step; the next bundle enters F1 in the cycle after the last step's
+execution. Operations of the last steps that are still in E2, X, M, R or W complete
+normally.
+
+Array-row units
+~~~~~~~~~~~~~~~
+
+An array-row unit reads context word ``k`` from its own context memory and executes it
+in ``T(k)``: the macro's read data drive the operation and the operand selects
+directly, and the result is registered in the unit's output register at the end of
+``T(k)``. A unit in step ``k + 1`` reads its neighbours' and the row above's output
+registers as they were after step ``k``.
+
+======  ====  ===============================================================
+bits    name  use
+======  ====  ===============================================================
+[31]    en    1: execute; 0: NOP (output and local file hold)
+[30]    simd  2 x 16-bit lanes
+[29:25] func  ALU function (codes 0 to 20; others give 0)
+[24:21] srca  source of operand a
+[20:17] srcb  source of operand b
+[16:15] la    local entry read when srca = 3
+[14:13] lb    local entry read when srcb = 3
+[12]    lwe   write the local file
+[11:10] lwa   local entry written
+[9]     lws   0: write the result; 1: capture the source chosen by csel
+[8:6]   csel  capture source
+[5:0]   imm   immediate, sign-extended to 32 bits (with simd: to 16 bits in
+              each lane)
+======  ====  ===============================================================
+
+Sources (``srca``, ``srcb``): 0 the unit's own output, 1 the left neighbour, 2 the
+right neighbour, 3 the local file, 4 to 7 the output of the unit in column 0 to 3 of
+the row above, 8 the immediate, 9 to 15 zero. Capture sources (``csel``): 0 own
+output, 1 left, 2 right, 3 the immediate, 4 to 7 the row above, column 0 to 3.
+
+Left and right wrap around the row: the left neighbour of column 0 is column 3. For
+row 1 the row above is the top row, whose unit output is the slot's W register (the
+value that the slot wrote last). The local file is written at the end of the step, so
+a step that writes entry e and reads entry e reads the old value.
+
+Top-row units
+~~~~~~~~~~~~~
+
+A top-row unit keeps its VLIW pipeline in array mode. Its context word has the format
+of a VLIW operation word. It is read one cycle ahead, in the cycle before ``T(k)``,
+takes the place of the slot's bundle word in D, and executes in E in ``T(k)``. Loads,
+stores, multiplies, the address generator and the write-port rule work as in VLIW
+mode, with one addition: in array mode, source register numbers 28 to 31 read the
+output register of the bottom-row unit in column 0 to 3 instead of the file. Because
+the top row's D stage of step ``k + 1`` coincides with the bottom row's execution of
+step ``k``, such a read sees the bottom unit's result of step ``k - 1``.
+
+Control operations in a top-row context word are NOPs. A write-port collision in
+array mode is a program error: the decoder does not hold, the later write is lost,
+and the model flags it.
+
+Counting
+~~~~~~~~
+
+The sequencer's counters run on ``clk``. ``ARR`` clears ``CYCLES``, ``OPS`` and
+``STALLS``. ``CYCLES`` counts the cycles from ``a + 1`` up to and including the last
+step's execution cycle, stalls included. ``OPS`` counts, in each such cycle that is
+not stalled, the units that execute a non-NOP operation (top-row E stages with an
+opcode other than NOP and the control opcodes, array-row units with ``en = 1``).
+``STALLS`` counts the stall cycles. All three hold their values after the array
+returns, until the next ``ARR``. The throughput of a loop is ``OPS / CYCLES``.
+
+Memories and stalls
+-------------------
+
+Scratchpad banks
+~~~~~~~~~~~~~~~~
+
+A 32-bit word address ``x`` lies in bank ``x[2:1]``, row ``x[10:3]``, half ``x[0]``
+(0 is bits [31:0] of the 64-bit bank word). A load reads the bank word and returns its
+half. A store is a read-modify-write: it reads the bank word in its M cycle, and its
+merged write is a request of the highest priority in the bank's arbitration of the
+next cycle.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+In every cycle each bank grants one request, in this priority:
+
+1. the merged write of a store that read the bank in the previous cycle;
+2. a request of the block-transfer port;
+3. load and store requests of the slots in X, slot 0 first.
+
+A slot request that is not granted stays in X, and the tile stalls for that cycle.
+Requests granted in a stall cycle are not made again. So a bundle whose X stage holds
+``n`` requests to one bank, with no other traffic, stalls ``n - 1`` cycles. Within a
+bundle the slots' accesses to one bank take effect in slot order, and a later bundle's
+access takes effect after every access of an earlier bundle. A load that follows a
+store to the same word therefore reads the merged word from the macro; no forwarding
+is needed.
+
+The stall
+~~~~~~~~~
+
+A stall cycle is a cycle in which no pipeline stage advances, in either mode: F1 to
+W, the array-row units, the sequencer and the counters (but ``CYCLES`` and
+``STALLS``) hold. No register of the file is written. Only memory reads already
+granted complete: their words are caught in a three-entry return queue per slot and
+released to the bypass and the write port at the load's own R and W cycles, counted
+in cycles that are not stalled. A stall therefore delays every later event of the
+program by exactly one cycle and changes no relative timing. The instruction and
+context memories read the held address again, so no word on a macro's output is lost.
+
+Causes of a stall: an ungranted slot request in X; a block-transfer access to the
+instruction memory or a context memory in the previous cycle (the macro's port was
+taken, and its output is not valid in this cycle).
+
+Block-transfer accesses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port's map is given in the interface document. A scratchpad access takes one
+grant of its bank. An instruction- or context-memory access takes the macro's port
+for one cycle and stalls a running tile in the next cycle. An idle tile does not
+stall. A context word written while the array runs is used from the next read of that
+address on; an instruction written while the core runs is fetched from the next read
+of that bundle on.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` is the only clock input. ``clk_axi`` is made by a clock gate (ASAP7's ICG
+cell behind the wrapper ``clk_gate``) in ``clk_rst``, enabled by ``aclk_phase``
+registered on ``clk``. ``aclk_phase`` is 1 in the core cycle that begins with a rising
+edge of the SoC's AXI4-Lite clock, and alternates every cycle. The registered value
+is 1 in the following cycle, so the gate passes the next rising edge of ``clk``, which
+is the SoC's next AXI4-Lite edge. The two clocks therefore share their edges, and
+paths between them are timed in one core period. The gate's test enable is
+``scan_en``.
+
+::
+
+    clk          _|‾|_|‾|_|‾|_|‾|_|‾|_|‾|_
+    SoC aclk     _|‾‾‾|___|‾‾‾|___|‾‾‾|___
+    aclk_phase   _|‾‾‾|___|‾‾‾|___|‾‾‾|___   (1 in the cycle after an aclk edge)
+    phase reg    _____|‾‾‾|___|‾‾‾|___|‾‾‾
+    clk_axi      _|‾|_____|‾|_____|‾|_____
+
+The divider has no reset.
+
+Resets
+~~~~~~
+
+==================  =========  ===============================================
+reset               clock      scope
+==================  =========  ===============================================
+``rst_n``           ``clk``    the core: sequencer, units, crossbar, banks'
+                               pipelines, block-transfer port and the registers
+                               behind AXI4-Lite
+``s_axi_aresetn``   clk_axi    the AXI4-Lite channel logic alone
+==================  =========  ===============================================
+
+Both are synchronous and active low, and no flop has an asynchronous reset.
+
+``rst_n`` is registered at the port on ``clk``. A low sample sets a reset request
+that is held until an AXI4-Lite edge at which ``rst_n`` is sampled high again, so a
+pulse of one core cycle still lasts a whole AXI4-Lite period. The request is
+registered in two stages at AXI4-Lite edges:
+
+- the first stage drops the ready registers of the AXI4-Lite request channels (AW,
+  W, AR) and of the block-transfer request channels;
+- one AXI4-Lite period later the second stage resets the core.
+
+Both stages release together. An AXI4-Lite request accepted before its channel's ready
+dropped is performed before the core enters reset. A request taken from the
+channel's buffer while the core is in reset is answered without effect: a write gets
+SLVERR and changes nothing, a read gets SLVERR and data 0. The channels themselves
+stay up, and responses already owed are delivered.
+
+``s_axi_aresetn`` is registered twice on ``clk_axi``. The first stage drops the
+channel readies, the second resets the channel logic, its buffers and any response
+it owed. The core, its memories and the block-transfer port carry on, and a program
+keeps running.
+
+Modes
+~~~~~
+
+============  ============  ===========  =========================================
+mode          clock period  ``scan_en``  notes
+============  ============  ===========  =========================================
+``func``      1111 ps       0            the design's function
+``shift``     10 ns         1            scan chains shift; every clock gate open
+============  ============  ===========  =========================================
+
+Every flop is a scan flop, stitched into 16 chains of near-equal length after
+placement (``scan_in[i]`` to ``scan_out[i]``). ASAP7's scan flop has only an inverted
+output, so a chain inverts. In the RTL ``scan_out`` is driven low and ``scan_in`` is
+unused.
+
+Units and their boundaries
+--------------------------
+
+==============  =========================  ============================================
+instance        module                     contents
+==============  =========================  ============================================
+u_clk_rst       clk_rst                    clock gate for clk_axi (``u_axi_gate``),
+                                           phase register, reset registers
+u_axi           axi_regs                   AXI4-Lite channels (clk_axi), registers
+                                           (clk)
+u_bt            bt_port                    block-transfer write and read channels
+u_seq           seq                        program counter, fetch, decode, collision
+                                           check, branch, array sequencing, stall,
+                                           counters
+u_imem          imem                       ``u_ram0``, ``u_ram1`` (fakeram_256x128)
+u_crf           crf                        32 x 32 file, 8 read, 4 write ports, bypass
+u_xbar          lsu_xbar                   request crossbar, bank arbitration, return
+                                           crossbar, return queues
+g_bank[b].u_spm spm_bank                   ``u_ram`` (fakeram_256x64), read-modify-write
+g_top[c].u_fu   fu_top                     ALU, multiplier, address generator
+g_top[c].u_ctx  ctx_mem                    ``u_ram`` (fakeram7_256x32)
+g_row[r].g_col  fu_array, ctx_mem          array unit and its context memory
+[c].u_fu/u_ctx
+==============  =========================  ============================================
+
+Every clock gate is an instance of ``clk_gate`` (one ASAP7 ICG cell,
+``ICGx1_ASAP7_75t_R``, with ``scan_en`` on its test enable). There is one per
+register of the central file, one per local-file entry, one per array-row unit's
+output register and the divider. The read channel's port registers in ``bt_port`` have
+names that start with ``rdp_``; the floorplan places them by that name.
+
+The internal interfaces between units follow from the rules above. The following
+are fixed so that units can be written apart:
+
+- ``bt_port`` to ``lsu_xbar``: one request at a time (``bt_bank_req``, ``bt_bank_we``,
+  ``bt_bank_addr[9:0]`` as a 64-bit word address, ``bt_bank_wdata[63:0]``), granted by
+  ``bt_bank_gnt`` in the same cycle; read data ``bt_bank_rdata[63:0]`` arrive with
+  ``bt_bank_rvalid`` two cycles after the grant.
+- ``bt_port`` to ``imem`` and ``ctx_mem``: ``bt_mem_req``, ``bt_mem_we``,
+  ``bt_mem_sel`` (0 instruction, 1 context), ``bt_mem_addr[10:0]``,
+  ``bt_mem_wdata[63:0]``, always taken in the cycle it is asserted; read data
+  ``bt_mem_rdata[63:0]`` in the next cycle. ``seq`` sees the request and stalls the
+  next cycle if running.
+- ``axi_regs`` to ``seq``: ``start`` (one-cycle pulse), ``entry[8:0]``, and from
+  ``seq``: ``busy``, ``array_mode``, ``halted`` (one-cycle pulse when HALT
+  completes), ``cycles[31:0]``, ``ops[31:0]``, ``stalls[31:0]``, ``pc[8:0]``.
+- ``clk_rst`` gives ``clk_axi``, ``aclk_edge`` (1 in a core cycle that ends with a
+  clk_axi edge), ``core_rdy_n`` (first stage of the core reset), ``core_rst``
+  (second stage), ``axi_rdy_n`` and ``axi_rst`` (the two stages of
+  ``s_axi_aresetn``, on clk_axi).
+
+Loop set and throughput
+-----------------------
+
+The floor is 9.6 operations per cycle at ``ARRAY_ROWS = 2`` (12 units). The loop set
+is three kernels, each run in array mode after a VLIW set-up that loads its constants
+and address registers. Each is scheduled by hand as a modulo schedule: a prologue, a
+kernel of ``II`` contexts repeated, and an epilogue. The figures below count the
+kernel's steady state; the prologue, the epilogue and the ``ARR`` entry cost a few
+dozen cycles, which the long trip counts make small.
+
+Notation: T0 to T3 are the top row, A0 to A3 row 1, B0 to B3 row 2.
+
+16x16 SAD against five candidates (II = 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A current block of 16 x 16 pixels is stored row by row as 128 words of two 16-bit
+lanes (pixel values 0 to 255). Candidate ``m`` (0 to 4) is the 128 words that start
+``m`` words later in a reference buffer of 132 words. The loop computes the five
+SADs, each as two lane sums that are added at the end.
+
+======  ============================================================  =====
+unit    operation per step                                            ops
+======  ============================================================  =====
+T0      ``LWA`` current word ``c[k]`` into a rotating register        1
+T1      ``LWA`` reference word ``r[k]``                               1
+T2      ``ABSD`` simd of ``c[k-4]`` (rotated register) and ``r[k]``   1
+T3      ``ADD`` simd accumulate of T2's result (candidate 4)          1
+A0      ``ABSD`` simd of T0 and T1 (candidate 0)                      1
+A1-A3   ``ABSD`` simd of ``c[k-m]`` from the local file and T1,       3
+        capturing ``c[k]`` from T0 into the local file
+B0-B3   ``ADD`` simd accumulate of the unit above (candidates 0-3)    4
+======  ============================================================  =====
+
+12 operations per step. The rotating registers and local entries repeat every eight
+steps, so the kernel is eight contexts. With 132 reference words the loop runs about
+145 cycles for about 1,550 operations, 10.7 per cycle. The current and reference
+buffers are placed 4 words apart modulo 8, so the two loads of a step never meet in
+one bank.
+
+Complex FIR, two taps (II = 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples are complex Q15 words (real part in lane 0) with magnitudes below 2^14. Each
+product uses the three-multiply form: for data ``a + jb`` and coefficient ``c + jd``,
+``k1 = c(a + b)``, ``k2 = a(d - c)``, ``k3 = b(c + d)``, real part ``k1 - k3``,
+imaginary part ``k1 + k2``. The constants ``c``, ``d - c`` and ``c + d`` of both taps
+stand in central registers.
+
+=========  =====================================================  =========
+units      operations per sample (two steps)                      ops
+=========  =====================================================  =========
+top row    load ``x[n]``, six multiplies, store ``y[n]``          8
+rows 1-2   ``HADD`` (a + b) and its route to the bottom row,      15
+           four post-adds, two tap sums, rounding (2 ``ADD``),
+           scaling (2 ``SRA``), saturation (2 ``CLIP``), ``PACKL``
+=========  =====================================================  =========
+
+23 operations per two steps, 11.5 per cycle in the kernel; with 256 samples about 11.
+The second tap's data ``x[n-1]`` is the previous load, kept by rotating the load's
+destination register.
+
+Channel estimation (II = 2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Least-squares estimate on pilot subcarriers ``H[k] = Y[k] conj(P[k])`` with
+unit-magnitude pilots in Q15, followed by a three-tap smoothing
+``(H[k-1] + 2 H[k] + H[k+1]) / 4`` in 2 x 16-bit lanes.
+
+=========  =====================================================  =========
+units      operations per subcarrier (two steps)                  ops
+=========  =====================================================  =========
+top row    load ``Y[k]`` and ``P[k]``, four multiplies, store     7
+rows 1-2   two combines, rounding, scaling, saturation, pack      15
+           (7), smoothing (3 simd ``ADD``, 1 simd ``SRA``), two
+           routing moves
+=========  =====================================================  =========
+
+22 operations per two steps, 11 per cycle in the kernel; with 256 subcarriers about
+10.5.
+
+The reference model runs each schedule as its context program and reports its
+figures; the testbench measures the same figures on the RTL.
