@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it, given
+only the requirements and the plan. They worked concrete cases through it and reported
+the faults below, each with its failing case. A second round of cases came in after
+the specification was written. The table keeps the result: the failing case, its
+severity, the fix that the specification now carries, and the test or run that covers
+it. Bench runs are named by their plusargs (``test=conflict``), cases by their folder
+under ``tests/cases/``.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - SAD with the top row loading, row 1 differencing and row 2 summing: the
+       total stays in row 2, which can neither store nor write the central file.
+     - high
+     - The array is closed vertically: in array mode the top row reads the
+       bottom row's outputs as registers 28 to 31.
+     - case ``array_ops`` (top-row reads of r28 to r31); case ``sad`` stores its
+       totals through the top row (``test=workload``)
+   * - R2
+     - The context-to-result stage of a top-row unit held the context read, the
+       central-file read and 100 um of wire in series, 57 to 105 ps over.
+     - high
+     - Top-row units read their context word one cycle ahead and keep D and E;
+       array-row units take their selects straight from the macro.
+     - placed timing at the slow corner (runs/ record of the first placement)
+   * - R3
+     - ``MULLL r5`` then ``ADD r6`` in one slot, or a load then an add, write in
+       the same cycle through one port.
+     - medium
+     - The decoder holds the later bundle one cycle in VLIW mode; in array mode
+       the case is a program error and the model flags it.
+     - case ``vliw_hazard`` (``test=vliw``); the model refuses a kernel with a
+       collision
+   * - R4
+     - Counters on the divided clock see every second core cycle and miss
+       one-cycle ``done`` pulses.
+     - medium
+     - ``CYCLES``, ``OPS`` and ``STALLS`` run on ``clk`` in the sequencer and hold
+       after the array returns; ``done`` and ``irq`` are held levels.
+     - ``test=workload`` compares the tile's counters with the model's
+   * - R5
+     - A 32-bit store's merged write meets a load issued one bundle later on the
+       bank's single port.
+     - medium
+     - The merged write is the bank's highest-priority request in the next
+       cycle; the load stalls by the ordinary rule and then reads the merged word.
+     - case ``conflict`` (store then load of the same bank and of the same word)
+   * - L1
+     - With ``s_axi_rready`` registered at the port, a beat is presented twice
+       or dropped; ``s_axi_bready`` and ``bt_rd_rsp_ready`` alike.
+     - high
+     - A sending channel's ready input drives its valid and data register
+       enables; receiving channels keep a registered ready with a two-entry
+       buffer.
+     - ``test=axi`` and ``test=bt_traffic`` (ready toggling every cycle and held
+       low for long stretches)
+   * - L2
+     - ``rst_n`` resets the AXI4-Lite slave with a read outstanding, and the
+       divider restarts on an arbitrary edge.
+     - high
+     - The divider follows ``aclk_phase`` and has no reset; ``rst_n`` leaves the
+       channels up, and they complete what they accepted.
+     - ``test=rst_core``
+   * - L3
+     - The ECO moves the 84 read-channel port registers 150 to 190 um under a
+       frozen clock tree, beyond the skew target.
+     - high
+     - The base places those registers (``rdp_*``) in a region along the south
+       half of the east edge and reaches today's north pins through buffered
+       wire.
+     - placed timing of the read-channel ports at 40% (first placement record)
+   * - L4
+     - A stall while a load is in M loses its word; the instruction and context
+       memories skip a word alike.
+     - medium
+     - A stall holds every stage; granted reads complete into per-slot return
+       queues, and the macros read the held address again.
+     - case ``conflict`` (a conflict while a load is in M, a conflict in array
+       mode), case ``stallq``
+   * - L5
+     - ``rst_n`` falls before an edge at which a beat completes while the logic
+       behind the port takes its reset.
+     - medium
+     - Two reset stages: the readies from the first, the logic from the second.
+     - ``test=rst_core`` (reset in mid-traffic and an access in the first cycle
+       after reset)
+   * - B1
+     - The tiers and the north edge do not fit a 160 um outline.
+     - high
+     - Utilization is defined over the core less macros with their halos and the
+       keep-out; the outline follows from 46% of that at RTL freeze.
+     - the floorplan check script on the placed design
+   * - B2
+     - IR drop judged at the typical corner passes a grid 23% too weak.
+     - medium
+     - Power and IR drop are analysed at the slow corner.
+     - sign-off's ``ir`` check with ``[power] corner = "SS"`` (locked)
+   * - B3
+     - Rows, rails and M5 straps cross the keep-out corner.
+     - medium
+     - The rows are cut at the keep-out, and the grid and the router see an M1
+       to M5 obstruction there.
+     - the floorplan check script (no cells, no M1 to M5 shapes in the keep-out)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A load in slot 0 and an add two bundles later would write in different
+       cycles; a conflict of two other slots holds the add, the load moves on,
+       and both write in one cycle. With a return register that holds its word
+       instead, back-to-back loads overwrite each other over a two-cycle stall.
+     - high
+     - A stall holds every stage of both modes; granted reads land in a
+       three-entry return queue per slot and are released at the load's own R
+       and W cycles counted in unstalled cycles, so a stall shifts every later
+       event by one cycle.
+     - case ``stallq`` (``test=conflict``)
+   * - S2
+     - The polarity of ``aclk_phase`` was open; the other reading puts the
+       tile's AXI4-Lite edges one core cycle off the SoC's, which neither
+       sign-off nor a bench of the same convention would see.
+     - medium
+     - ``aclk_phase`` is 1 in the core cycle that begins with the SoC's AXI4-Lite
+       edge (specification, Clocks; interface, Ports).
+     - every bench run: the SoC's AXI4-Lite clock is generated apart from the
+       tile, and an assertion requires every AXI4-Lite output of the tile to
+       change only at its edges
+   * - S3
+     - With the AXI4-Lite edges on even core edges, the core's second reset stage
+       falls before the channel readies can; a write accepted at the next AXI
+       edge is lost, and a one-cycle ``rst_n`` pulse never reaches the channels.
+     - high
+     - The reset request is held to a whole AXI4-Lite period, the readies fall at
+       the first AXI4-Lite edge, and the core enters reset one AXI4-Lite period
+       later; requests taken while the core is in reset get SLVERR.
+     - ``test=rst_core`` at both phases and with a one-cycle pulse
