@@ -23,8 +23,8 @@ PERIOD = 6
 # c + d fit a 16-bit lane.
 TAPS = ((18022, -11469), (-8192, 13107))
 
-# Word addresses. A store blocks its bank in the next cycle, when the load of
-# sample m + 9 bids; X + 9 - Y = 5 modulo 8 keeps the two in different banks.
+# Word addresses. A store blocks its bank in the next cycle, in which the load of
+# sample m + 9 bids. With X + 9 - Y = 5 modulo 8 the two never share a bank.
 X_BASE = 0
 Y_BASE = 260
 
@@ -130,7 +130,8 @@ def table():
 
 
 def constants(schedule):
-    # 32767 for CLIP is 0xFFFFFFF1 >> 17, both from the immediate -15.
+    # 32767 for CLIP is 0xFFFFFFF1 >> 17, with both operands from the immediate -15.
+    # The rounding constant 1 << 14 takes two steps.
     for unit, entry in ((B2, 0), (B3, 3)):
         schedule.place(0, unit, ctx(func=F_SRL, srca=S_IMM, srcb=S_IMM, imm=-15, lwe=1, lwa=entry))
     for unit, entry in ((A2, 3), (B0, 0)):

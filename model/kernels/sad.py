@@ -17,8 +17,8 @@ BLOCK_WORDS = 128
 CANDIDATES = 5
 REFERENCE_WORDS = BLOCK_WORDS + CANDIDATES - 1
 
-# Word addresses. The two loads of a step are 4 words apart modulo 8, so they
-# always fall in banks two apart.
+# Word addresses. The two loads of a step are 4 words apart modulo 8 and always
+# fall in banks two apart.
 CURRENT = 0
 REFERENCE = 132
 RESULTS = 272
