@@ -143,12 +143,9 @@ def generate(names, target):
     return not failed
 
 
-def same_tree(left, right):
-    names = sorted(os.listdir(left))
-    if names != sorted(os.listdir(right)):
-        return False
+def same_tree(names, left, right):
+    files = ["load.mem", "check.mem", "info.mem"]
     for name in names:
-        files = ["load.mem", "check.mem", "info.mem"]
         match, mismatch, errors = filecmp.cmpfiles(os.path.join(left, name), os.path.join(right, name),
                                                    files, shallow=False)
         if mismatch or errors:
@@ -168,7 +165,7 @@ def main():
         with tempfile.TemporaryDirectory() as scratch:
             if not generate(DIRECTED + KERNELS, scratch):
                 return 1
-            if not same_tree(scratch, cases):
+            if not same_tree(DIRECTED + KERNELS, scratch, cases):
                 print("tests/cases is out of date: run python3 model/gen_cases.py", file=sys.stderr)
                 return 1
         return 0
