@@ -4,7 +4,7 @@ import random
 
 from isa import (
     MASK16, MASK32, CONTROL_OPS, MULTIPLY_FUNCS,
-    OP_NOP, OP_ALU, OP_LW, OP_SW, OP_LWA, OP_SWA, OP_SETA, OP_SETS, OP_MOVHI, OP_MOVI,
+    OP_ALU, OP_LW, OP_SW, OP_LWA, OP_SWA, OP_SETA, OP_SETS, OP_MOVHI, OP_MOVI,
     OP_HALT, OP_BR, OP_BNZ, OP_BZ, OP_ARR, OP_ALUI,
     alu, sext, decode_slot, decode_ctx, ctx_imm,
 )
@@ -145,6 +145,8 @@ class Tile:
         ops_at = {}
         merged = set()      # banks taken by a merged store write in the next real cycle
 
+        # Every event is scheduled in t, which counts the cycles that are not
+        # stalled. A stall adds to real alone, so it moves every later event.
         pc = entry & 0x1FF
         next_d = 2
         halted = False

@@ -2,7 +2,7 @@
 generators, branches and HALT."""
 
 from asm import (
-    NOP, Image, Program, to, alu_r, alu_i, lw, sw, lwa, swa, seta, sets, movi, movhi,
+    Image, Program, to, alu_r, alu_i, lw, sw, lwa, swa, seta, sets, movi, movhi,
     halt, br, bnz, bz,
 )
 
