@@ -1,0 +1,113 @@
+# Floorplan: outline, macros, keep-out, pins, read-channel region, taps and grid
+
+source flow/read_views.tcl
+read_verilog $::env(NETLIST)
+link_design $::env(DESIGN_TOP)
+read_sdc $::env(SDC_FUNC)
+
+set out $::env(STAGE_DIR)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# outline
+set width $::env(DIE_WIDTH)
+set height $::env(DIE_HEIGHT)
+set margin $::env(CORE_MARGIN)
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
+    -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_um [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] { expr {double($value) / $dbu} }]
+
+# macros
+set macro_list [open $out/macros.tsv w]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        puts $macro_list [join [list [$inst getName] [$master getName] \
+            [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]] "\t"]
+    }
+}
+close $macro_list
+exec python3 flow/macros.py $out/macros.tsv --core {*}$core_um --halo $::env(MACRO_HALO) \
+    --keepout $::env(KEEPOUT_SIZE) --west-channel $::env(WEST_CHANNEL) > $out/macros.tcl 2>@stderr
+source $out/macros.tcl
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+        $inst setHalo $halo $halo $halo $halo 0
+    }
+}
+
+# keep-out
+# Rows, cells, grid and signal wires all stay out of the north-east corner, which
+# the chip reserves for its process and thermal monitor on every tile.
+set keepout [expr {round($::env(KEEPOUT_SIZE) * $dbu)}]
+set keep_x0 [expr {[$core xMax] - $keepout}]
+set keep_y0 [expr {[$core yMax] - $keepout}]
+set keep_x1 [$core xMax]
+set keep_y1 [$core yMax]
+odb::dbBlockage_create $block $keep_x0 $keep_y0 $keep_x1 $keep_y1
+foreach name $::env(KEEPOUT_LAYERS) {
+    odb::dbObstruction_create $block [[$block getTech] findLayer $name] $keep_x0 $keep_y0 $keep_x1 $keep_y1
+}
+
+# Rows stop one halo short of the keep-out, as beside a macro, so that the last
+# rail still meets the straps that end at the obstruction.
+set row_x1 [expr {$keep_x0 - $halo}]
+set row_y0 [expr {$keep_y0 - $halo}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $keep_y1 || [$box yMax] <= $row_y0 || [$box xMax] <= $row_x1} {
+        continue
+    }
+    set site [$row getSite]
+    set sites [expr {($row_x1 - [$box xMin]) / [$site getWidth]}]
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+    }
+}
+
+# rows beside macros
+cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# pins
+exec python3 flow/pins.py $::env(PIN_ORDER) --die $width $height --keepout $::env(KEEPOUT_SIZE) > $out/pins.tcl 2>@stderr
+source $out/pins.tcl
+
+# read-channel region
+# The read port's registers sit where the revised pins will be, along the south
+# half of the east edge, so that the later pin move touches no flop or clock net.
+set region_width [expr {round($::env(RDP_REGION_WIDTH) * $dbu)}]
+set region [odb::dbRegion_create $block rdp_region]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {[$core xMax] - $region_width}] [$core yMin] [$core xMax] \
+    [expr {([$core yMin] + [$core yMax]) / 2}]
+set group [odb::dbGroup_create $region rdp_group]
+set members 0
+foreach inst [$block getInsts] {
+    if {[string match {*u_bt.rdp_*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $group addInst $inst
+        incr members
+    }
+}
+if {$members == 0} {
+    error "no read-channel port registers (u_bt.rdp_*) found"
+}
+puts "read-channel region: $members registers"
+
+# taps
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# power grid
+source flow/pdn.tcl
+
+write_db $out/floorplan.odb
+write_def $out/floorplan.def

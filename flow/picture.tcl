@@ -1,0 +1,10 @@
+# Layout picture from a DEF, without the supply nets
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Instances/Physical/*  false} $::env(PICTURE_PNG)
