@@ -1,0 +1,47 @@
+# Placement repair and legalisation, then timing at the slow corner
+
+source flow/read_views.tcl
+read_db $::env(STAGE_IN)
+read_sdc $::env(SDC_FUNC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set out $::env(STAGE_DIR)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# electrical repair
+# scan_en is held by case analysis in both modes, which repair_design would pass
+# over, so its ports are buffered on purpose to give it a tree.
+estimate_parasitics -placement
+repair_design -case_ports
+
+# setup repair
+repair_timing -setup
+
+# legalisation
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# supply
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $out/grid_$net.rpt
+}
+
+# routability
+set routable [check_routability -allow_congestion -report_file $out/congestion.rpt]
+puts "routability: [expr {$routable ? {clean} : {congested}}]"
+
+# timing at the slow corner
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $out/wns.rpt
+report_tns -digits 1 > $out/tns.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/setup.rpt
+report_failing_paths -format tsv -file $out/failing.tsv
+report_design_area > $out/area.rpt
+
+write_db $out/place.odb
+write_def $out/place.def
+write_verilog $out/place.v
