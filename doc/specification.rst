@@ -135,8 +135,9 @@ code  name     result
 24    MULHH    ``a[31:16] * b[31:16]`` (top row only)
 ====  =======  ===============================================================
 
-The simd bit changes only codes 0 to 15. Codes 25 to 31, and the multiply codes in an
-array-row unit, give 0. Latency is 1 for every function except the multiplies, which
+The simd bit changes only codes 0 to 15. With simd, SLT and SLTU give 0 or 1 in each
+lane, and both lanes shift by ``b[3:0]`` of the whole operand. Scalar ABSD wraps to 32
+bits. Codes 25 to 31, and the multiply codes in an array-row unit, give 0. Latency is 1 for every function except the multiplies, which
 take 2 (stages E and E2).
 
 Pipeline
@@ -174,8 +175,8 @@ Write-port collisions
 Each slot has one write port. If a bundle in D would write in the same cycle as an
 earlier operation of the same slot (for example ``MULLL r5`` at d followed by
 ``ADD r6`` at d + 1, both writing at d + 3), the decoder holds the bundle in D for one
-cycle and checks again. Hold cycles count as stall-free cycles of the program (they
-are not bank-conflict stalls). Stores, NOPs and address-generator operations do not
+cycle and checks again. A held bundle reads its operands again in the cycle in which
+it leaves D. Hold cycles are ordinary cycles of the program, not stalls. Stores, NOPs and address-generator operations do not
 write.
 
 Branches
@@ -205,7 +206,7 @@ The program must keep ``start <= lstart <= lend <= end``. The other three slots 
 ``ARR`` bundle execute as VLIW operations. The bundles behind ``ARR`` are discarded
 and fetched again after the array returns, from the address after ``ARR``.
 
-If ``ARR`` is in D in cycle ``a``, step ``k`` (counting from 0) executes in cycle
+If ``ARR`` leaves D in cycle ``a``, step ``k`` (counting from 0) executes in cycle
 ``T(k) = a + 4 + k`` plus the stall cycles before it. The array returns to VLIW mode
 after the last step; the next bundle enters F1 in the cycle after the last step's
 execution. Operations of the last steps that are still in E2, X, M, R or W complete
@@ -244,8 +245,12 @@ the row above, 8 the immediate, 9 to 15 zero. Capture sources (``csel``): 0 own
 output, 1 left, 2 right, 3 the immediate, 4 to 7 the row above, column 0 to 3.
 
 Left and right wrap around the row: the left neighbour of column 0 is column 3. For
-row 1 the row above is the top row, whose unit output is the slot's W register (the
-value that the slot wrote last). The local file is written at the end of the step, so
+row 1 the row above is the top row, whose unit output is the slot's W register: the
+value that the slot writes to the file in the current cycle, or wrote last. A row-1
+unit in step ``k + 1`` therefore sees a top-row ALU result of step ``k``, a multiply of
+step ``k - 1`` and a load of step ``k - 3``. A write lost to a collision does not
+change the W register. A captured immediate (``csel = 3``) is extended as the operand
+immediate is. The local file is written at the end of the step, so
 a step that writes entry e and reads entry e reads the old value.
 
 Top-row units
@@ -256,7 +261,9 @@ of a VLIW operation word. It is read one cycle ahead, in the cycle before ``T(k)
 takes the place of the slot's bundle word in D, and executes in E in ``T(k)``. Loads,
 stores, multiplies, the address generator and the write-port rule work as in VLIW
 mode, with one addition: in array mode, source register numbers 28 to 31 read the
-output register of the bottom-row unit in column 0 to 3 instead of the file. Because
+output register of the bottom-row unit in column 0 to 3 instead of the file. This
+holds for every source field of a context word, the store data of ``SW`` and ``SWA``
+included, and never for a VLIW bundle, the ``ARR`` bundle among them. Because
 the top row's D stage of step ``k + 1`` coincides with the bottom row's execution of
 step ``k``, such a read sees the bottom unit's result of step ``k - 1``.
 
@@ -270,9 +277,10 @@ Counting
 The sequencer's counters run on ``clk``. ``ARR`` clears ``CYCLES``, ``OPS`` and
 ``STALLS``. ``CYCLES`` counts the cycles from ``a + 1`` up to and including the last
 step's execution cycle, stalls included. ``OPS`` counts, in each such cycle that is
-not stalled, the units that execute a non-NOP operation (top-row E stages with an
-opcode other than NOP and the control opcodes, array-row units with ``en = 1``).
-``STALLS`` counts the stall cycles. All three hold their values after the array
+not stalled, the units that execute a non-NOP operation: top-row E stages holding a
+defined opcode other than NOP and the control opcodes (the other three slots of the
+``ARR`` bundle, in E in ``a + 1``, included), and array-row units with ``en = 1``.
+``STALLS`` counts the stall cycles within the same window. All three hold their values after the array
 returns, until the next ``ARR``. The throughput of a loop is ``OPS / CYCLES``.
 
 Memories and stalls
@@ -283,16 +291,16 @@ Scratchpad banks
 
 A 32-bit word address ``x`` lies in bank ``x[2:1]``, row ``x[10:3]``, half ``x[0]``
 (0 is bits [31:0] of the 64-bit bank word). A load reads the bank word and returns its
-half. A store is a read-modify-write: it reads the bank word in its M cycle, and its
-merged write is a request of the highest priority in the bank's arbitration of the
-next cycle.
+half. A store is a read-modify-write: the bank reads the word at the store's grant, and
+the merged word takes the bank in the next cycle, ahead of every other request. The
+bank is therefore busy for two cycles in a row.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
 In every cycle each bank grants one request, in this priority:
 
-1. the merged write of a store that read the bank in the previous cycle;
+1. the merged write of a store granted on the bank in the previous cycle;
 2. a request of the block-transfer port;
 3. load and store requests of the slots in X, slot 0 first.
 
@@ -458,11 +466,26 @@ Loop set and throughput
 The floor is 9.6 operations per cycle at ``ARRAY_ROWS = 2`` (12 units). The loop set
 is three kernels, each run in array mode after a VLIW set-up that loads its constants
 and address registers. Each is scheduled by hand as a modulo schedule: a prologue, a
-kernel of ``II`` contexts repeated, and an epilogue. The figures below count the
-kernel's steady state; the prologue, the epilogue and the ``ARR`` entry cost a few
-dozen cycles, which the long trip counts make small.
+kernel of ``II`` steps unrolled to a whole number of register rotations and repeated
+by ``ARR``'s count, and an epilogue with the edge iterations disabled. The programs
+are generated by ``model/kernels/`` and run in the reference model, which gives the
+figures below (``python3 model/gen_cases.py``). The testbench measures the same
+counters on the RTL.
 
-Notation: T0 to T3 are the top row, A0 to A3 row 1, B0 to B3 row 2.
+Notation: T0 to T3 are the top row, A0 to A3 row 1, B0 to B3 row 2. Offsets count
+steps from an iteration's first step.
+
+==========  ====  =======================  ==========  ======  =====  ======  =========
+loop        II    operations/iteration     iterations  steps   OPS    CYCLES  OPS/CYCLE
+==========  ====  =======================  ==========  ======  =====  ======  =========
+sad         1     12                       132         138     1551   141     11.00
+fir         2     23                       256         528     5893   531     11.10
+chest       2     22                       256         528     5627   531     10.60
+==========  ====  =======================  ==========  ======  =====  ======  =========
+
+None of the three stalls. The prologues spend a few counted operations building
+constants in the local files (32767 from one ``SRL`` of the immediate -15, and 2^14 in
+two steps), which changes the figures by less than 0.02.
 
 16x16 SAD against five candidates (II = 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -470,67 +493,81 @@ Notation: T0 to T3 are the top row, A0 to A3 row 1, B0 to B3 row 2.
 A current block of 16 x 16 pixels is stored row by row as 128 words of two 16-bit
 lanes (pixel values 0 to 255). Candidate ``m`` (0 to 4) is the 128 words that start
 ``m`` words later in a reference buffer of 132 words. The loop computes the five
-SADs, each as two lane sums that are added at the end.
+SADs.
 
-======  ============================================================  =====
-unit    operation per step                                            ops
-======  ============================================================  =====
-T0      ``LWA`` current word ``c[k]`` into a rotating register        1
-T1      ``LWA`` reference word ``r[k]``                               1
-T2      ``ABSD`` simd of ``c[k-4]`` (rotated register) and ``r[k]``   1
-T3      ``ADD`` simd accumulate of T2's result (candidate 4)          1
-A0      ``ABSD`` simd of T0 and T1 (candidate 0)                      1
-A1-A3   ``ABSD`` simd of ``c[k-m]`` from the local file and T1,       3
-        capturing ``c[k]`` from T0 into the local file
-B0-B3   ``ADD`` simd accumulate of the unit above (candidates 0-3)    4
-======  ============================================================  =====
+======  ======  ==============================================================
+offset  unit    operation
+======  ======  ==============================================================
+0       T0      ``LWA`` current word ``c[k]`` into ``r8 + k mod 8``
+0       T1      ``LWA`` reference word ``r[k]`` into ``r16``
+4       A0      ``ABSD`` simd of T0 and T1 (candidate 0)
+4       A1-A3   ``ABSD`` simd of local entry ``(k - m) mod 4`` and T1
+                (candidate ``m``), capturing T0 into entry ``k mod 4``
+4       T2      ``ABSD`` simd of ``r8 + (k - 4) mod 8`` and ``r16`` (candidate 4)
+5       T3      ``ADD`` simd accumulate of T2 (candidate 4)
+5       B0-B3   ``ADD`` simd accumulate of the unit above (candidates 0 to 3)
+======  ======  ==============================================================
 
-12 operations per step. The rotating registers and local entries repeat every eight
-steps, so the kernel is eight contexts. With 132 reference words the loop runs about
-145 cycles for about 1,550 operations, 10.7 per cycle. The current and reference
-buffers are placed 4 words apart modulo 8, so the two loads of a step never meet in
-one bank.
+The current word rotates through eight registers because four would make ``c[k]``
+visible exactly when T2 reads ``c[k - 4]``. The kernel is eight contexts. The lane
+sums are added by ``HADD`` of r28 to r31 and of T3's accumulator in the last steps,
+in array mode, because only then does the top row see the bottom row. The five
+stores follow in VLIW mode. The current and reference buffers lie 4 words apart
+modulo 8, so the two loads of a step never meet in one bank.
 
 Complex FIR, two taps (II = 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Samples are complex Q15 words (real part in lane 0) with magnitudes below 2^14. Each
-product uses the three-multiply form: for data ``a + jb`` and coefficient ``c + jd``,
+Samples are complex Q15 words (real part in lane 0) with magnitudes below 2^14, and
+the filter starts from zero history (``x[-1] = 0``). Each product uses the
+three-multiply form: for data ``a + jb`` and coefficient ``c + jd``,
 ``k1 = c(a + b)``, ``k2 = a(d - c)``, ``k3 = b(c + d)``, real part ``k1 - k3``,
-imaginary part ``k1 + k2``. The constants ``c``, ``d - c`` and ``c + d`` of both taps
-stand in central registers.
+imaginary part ``k1 + k2``. The constants of both taps stand in central registers.
+Outputs are rounded, shifted by 15 and saturated to Q15.
 
-=========  =====================================================  =========
-units      operations per sample (two steps)                      ops
-=========  =====================================================  =========
-top row    load ``x[n]``, six multiplies, store ``y[n]``          8
-rows 1-2   ``HADD`` (a + b) and its route to the bottom row,      15
-           four post-adds, two tap sums, rounding (2 ``ADD``),
-           scaling (2 ``SRA``), saturation (2 ``CLIP``), ``PACKL``
-=========  =====================================================  =========
+======  ==================  =====================================================
+offset  units               operation
+======  ==================  =====================================================
+0       T0                  load ``x[m]`` into ``r1 + m mod 3``
+4       A1                  ``HADD`` (a + b)
+5       B1                  pass a + b down, where the top row reads it as r29
+5       T0, T1, T2          second tap's three products from a + b and ``x[m-1]``
+7       A0, A3              second tap's real and imaginary parts
+8       A1, B3              capture them
+8       T1, T2, T3          first tap's three products from ``x[m]`` and a + b
+10      A0, A3              first tap's real and imaginary parts
+11      A1, B3              add the taps
+12-14   A2, B0, B2, B3      round, shift right by 15, saturate (``CLIP``)
+15      B2                  ``PACKL``
+17      T3                  ``SWA`` of r30
+======  ==================  =====================================================
 
-23 operations per two steps, 11.5 per cycle in the kernel; with 256 samples about 11.
-The second tap's data ``x[n-1]`` is the previous load, kept by rotating the load's
-destination register.
+The output buffer is placed so that the store of a step never meets the load in one
+bank (``X + 9 - Y = 5 mod 8`` for input base X and output base Y).
 
 Channel estimation (II = 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Least-squares estimate on pilot subcarriers ``H[k] = Y[k] conj(P[k])`` with
+Least-squares estimate ``H[k] = Y[k] conj(P[k])`` on 256 subcarriers with
 unit-magnitude pilots in Q15, followed by a three-tap smoothing
-``(H[k-1] + 2 H[k] + H[k+1]) / 4`` in 2 x 16-bit lanes.
+``(H[k-1] + 2 H[k] + H[k+1]) / 4`` in 2 x 16-bit lanes. Received values must stay
+below 2^12 per part so that the smoothing sum fits a lane. Only the 254 inner
+subcarriers get a smoothed estimate; output words 0 and 255 are left at zero.
 
-=========  =====================================================  =========
-units      operations per subcarrier (two steps)                  ops
-=========  =====================================================  =========
-top row    load ``Y[k]`` and ``P[k]``, four multiplies, store     7
-rows 1-2   two combines, rounding, scaling, saturation, pack      15
-           (7), smoothing (3 simd ``ADD``, 1 simd ``SRA``), two
-           routing moves
-=========  =====================================================  =========
+======  ==================  =====================================================
+offset  units               operation
+======  ==================  =====================================================
+0       T0, T1              load ``Y[k]`` and ``P[k]``
+4-5     T0 to T3            the four products
+7       A0, A3              real combine (``ADD``), imaginary combine (``SUB``)
+8-10    A0 to A3, B2        round, shift right by 15, saturate
+11      B1                  ``PACKL`` gives ``H[k]``
+12      B1, B0              double ``H`` (D); pass ``H`` on and keep it in the
+                            local file
+13      B2                  pass D to B3
+15      B0                  ``H[k+1] + H[k-1]`` (E)
+16-17   B3                  ``E + D``, then shift right by 2
+19      T2                  ``SWA`` of r31
+======  ==================  =====================================================
 
-22 operations per two steps, 11 per cycle in the kernel; with 256 subcarriers about
-10.5.
-
-The reference model runs each schedule as its context program and reports its
-figures; the testbench measures the same figures on the RTL.
+The loads of step ``k + 10`` must not share a bank with the store of step ``k``.
