@@ -204,19 +204,23 @@ def main():
     # macros
     macro_boxes = []
     placed_boxes = []
+    cell_area = 0.0
     for name, master, location in design["components"]:
         cell = cells.get(master)
         if cell is None or cell["size"] is None:
             miss(f"{name}: master {master} is in no LEF")
             continue
+        if cell["class"] != "BLOCK":
+            if not master.startswith(("FILLER", "DECAP")):
+                cell_area += cell["size"][0] * cell["size"][1]
+            if location is not None:
+                placed_boxes.append((name, master, box_of(cell, location)))
+            continue
         if location is None:
-            if cell["class"] == "BLOCK":
-                miss(f"{name}: macro not placed")
+            miss(f"{name}: macro not placed")
             continue
         box = box_of(cell, location)
         placed_boxes.append((name, master, box))
-        if cell["class"] != "BLOCK":
-            continue
         orient = location[2]
         if orient not in ALLOWED_MACRO_ORIENTS:
             miss(f"{name}: orientation {orient}, allowed are R0, MX, MY and R180")
@@ -254,8 +258,6 @@ def main():
 
     # utilization
     # Cells and taps over the core less the macros with their halos and the keep-out.
-    cell_area = sum((box[2] - box[0]) * (box[3] - box[1]) for _, master, box in placed_boxes
-                    if cells[master]["class"] != "BLOCK" and not master.startswith(("FILLER", "DECAP")))
     blocked = [clip((box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo), core) for _, box in macro_boxes]
     free = (core[2] - core[0]) * (core[3] - core[1]) - union_area(blocked + [keepout])
     utilization = 100.0 * cell_area / free
