@@ -24,7 +24,7 @@ ifneq ($(wildcard $(DESIGN_JSON)),)
 RTL_FILES    ?= $(call json_list,files)
 RTL_INCLUDES ?= $(call json_list,inc)
 endif
-export RTL_FILES RTL_INCLUDES SDC_FUNC
+export RTL_FILES RTL_INCLUDES SDC_FUNC SDC_SHIFT
 
 .PHONY: all synth floorplan scan gpl place picture gpl-check eqcheck check-floorplan check-floorplan-bad \
         early clean-flow FORCE
@@ -48,7 +48,7 @@ FLOORPLAN_OUT := $(BUILD)/floorplan/floorplan.odb
 floorplan: $(FLOORPLAN_OUT)
 
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_OUT) FORCE
-	@$(STAMP) $@ $(SYNTH_OUT) $(SDC_FUNC) flow/floorplan.tcl flow/read_views.tcl flow/macros.py flow/pins.py \
+	@$(STAMP) $@ $(SYNTH_OUT) $(SDC_FUNC) flow/floorplan.tcl flow/read_views.tcl flow/read_constraints.tcl flow/macros.py flow/pins.py \
 	    $(PIN_ORDER) flow/pdn.tcl -- "$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(WEST_CHANNEL)" \
 	    "$(KEEPOUT_SIZE) $(KEEPOUT_LAYERS) $(RDP_REGION_WIDTH) $(TAP_CELL) $(TAP_DISTANCE)"
 
@@ -70,7 +70,7 @@ GPL_OUT := $(BUILD)/gpl/gpl.odb
 gpl: $(GPL_OUT)
 
 $(BUILD)/gpl/inputs.sha256: $(SCAN_OUT) FORCE
-	@$(STAMP) $@ $(SCAN_OUT) $(SDC_FUNC) flow/gpl.tcl flow/stitch.tcl flow/stitch.py flow/read_views.tcl \
+	@$(STAMP) $@ $(SCAN_OUT) $(SDC_FUNC) flow/gpl.tcl flow/stitch.tcl flow/stitch.py flow/read_views.tcl flow/read_constraints.tcl $(SDC_SHIFT) \
 	    -- "$(PLACE_DENSITY) $(PLACE_SEED) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)"
 
 $(GPL_OUT): $(BUILD)/gpl/inputs.sha256
@@ -81,7 +81,7 @@ PLACE_OUT := $(BUILD)/place/place.odb
 place: $(PLACE_OUT)
 
 $(BUILD)/place/inputs.sha256: $(GPL_OUT) FORCE
-	@$(STAMP) $@ $(GPL_OUT) $(SDC_FUNC) flow/place.tcl flow/read_views.tcl \
+	@$(STAMP) $@ $(GPL_OUT) $(SDC_FUNC) flow/place.tcl flow/read_views.tcl flow/read_constraints.tcl \
 	    -- "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)"
 
 $(PLACE_OUT): $(BUILD)/place/inputs.sha256

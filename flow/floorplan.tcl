@@ -3,7 +3,7 @@
 source flow/read_views.tcl
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN_TOP)
-read_sdc $::env(SDC_FUNC)
+source flow/read_constraints.tcl
 
 set out $::env(STAGE_DIR)
 set block [ord::get_db_block]
@@ -33,10 +33,10 @@ close $macro_list
 exec python3 flow/macros.py $out/macros.tsv --core {*}$core_um --halo $::env(MACRO_HALO) \
     --keepout $::env(KEEPOUT_SIZE) --west-channel $::env(WEST_CHANNEL) > $out/macros.tcl 2>@stderr
 source $out/macros.tcl
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         $inst setPlacementStatus FIRM
-        set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
         $inst setHalo $halo $halo $halo $halo 0
     }
 }

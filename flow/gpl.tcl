@@ -2,7 +2,7 @@
 
 source flow/read_views.tcl
 read_db $::env(STAGE_IN)
-read_sdc $::env(SDC_FUNC)
+source flow/read_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -15,6 +15,11 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 
 # scan chains
 source flow/stitch.tcl
+
+# legal snapshot
+# The stage's layout is legalised, so that CI's floorplan check and sign-off's
+# early run see cells on rows and clear of the keep-out.
+detailed_placement
 
 # timing
 estimate_parasitics -placement
@@ -63,3 +68,8 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     }
 }
 write_verilog $out/gpl_equiv.v
+
+# shift-mode constraints
+# They are read last, on top of the functional ones, only so that a query in them
+# that matches nothing stops the run too.
+read_constraints $::env(SDC_SHIFT)

@@ -2,7 +2,7 @@
 
 source flow/read_views.tcl
 read_db $::env(STAGE_IN)
-read_sdc $::env(SDC_FUNC)
+source flow/read_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
