@@ -1,7 +1,4 @@
-// Instruction memory of two 256-bundle macros. A block transfer takes the port of
-// the macro it addresses for one cycle, and a fetch from the other macro goes on.
-// The macro and half selects are registered with the read, so each output is taken
-// from the macro that was read at the last edge.
+// Instruction memory, two macros of 256 bundles
 
 module imem (
   input  logic         clk,
@@ -16,6 +13,8 @@ module imem (
 );
 
   // Port requests
+  // A block transfer takes only the macro that it addresses, and a fetch from the
+  // other macro goes on in the same cycle.
   logic [1:0] bt_take;
   logic [1:0] fetch_take;
   logic [1:0] enable;
@@ -51,7 +50,7 @@ module imem (
     .ce_in   (enable[1])
   );
 
-  // Output selects
+  // Output selects, registered with the read
   logic         fetch_macro;
   logic         bt_macro;
   logic         bt_half;
