@@ -1,4 +1,4 @@
-// ALU shared by every unit. All functions are computed side by side and a one-hot
+// ALU of every unit, top row and array rows alike. All functions are computed side by side and a one-hot
 // decode of func picks the result, so func can arrive late. The adders carry an
 // extra bit between the lanes that passes the carry for scalar work and cuts or
 // forces it for 2 x 16-bit work, and every compare comes from the sign bits of these
