@@ -1,8 +1,8 @@
-// ALU of every unit, top row and array rows alike. All functions are computed side by side and a one-hot
-// decode of func picks the result, so func can arrive late. The adders carry an
-// extra bit between the lanes that passes the carry for scalar work and cuts or
-// forces it for 2 x 16-bit work, and every compare comes from the sign bits of these
-// adders rather than from a second carry chain.
+// ALU of every unit, top row and array rows alike. All functions are computed side
+// by side and a one-hot decode of func picks the result, so func can arrive late.
+// The adders carry an extra bit between the lanes that passes the carry for scalar
+// work and cuts or forces it for 2 x 16-bit work, and every compare comes from the
+// sign bits of these adders rather than from a second carry chain.
 
 module alu (
   input  logic [4:0]  func,
