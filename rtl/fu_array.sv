@@ -77,7 +77,8 @@ module fu_array (
 
   // The local entry is folded into the decode, so each operand is one AND-OR level
   // over twelve sources instead of a local-file mux in series with a source mux.
-  function automatic logic [Sources-1:0] decode(input logic [3:0] field, input logic [1:0] entry);
+  function automatic logic [Sources-1:0] decode(input logic [3:0] field,
+                                                 input logic [1:0] entry);
     logic [Sources-1:0] pick;
 
     pick     = '0;
