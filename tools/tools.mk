@@ -40,6 +40,7 @@ mode: replace
 coarse_cells: true
 clock: [clk]
 constants: {scan_en: 0}
+golden_x: dont_care
 control_rule: off
 hints: ['in/stages']
 threads: $(EQUIV_THREADS)
