@@ -6,6 +6,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -26,7 +27,7 @@ RTL_INCLUDES ?= $(call json_list,inc)
 endif
 export RTL_FILES RTL_INCLUDES SDC_FUNC SDC_SHIFT
 
-.PHONY: all synth floorplan scan gpl place picture gpl-check eqcheck check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan scan gpl place picture gpl-check equiv check-floorplan check-floorplan-bad \
         early clean-flow FORCE
 all: place picture
 
@@ -115,7 +116,7 @@ gpl-check: $(GPL_OUT) check-floorplan-bad
 # equivalence of the last netlist of gpl-check with the RTL
 EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
 export equiv_job
-eqcheck: $(GPL_OUT)
+equiv: $(GPL_OUT)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(call equiv_ref,$(EQUIV_DIR)/in/ref.v) 2>&1 | tee $(EQUIV_DIR)/ref.log
 	cp $(BUILD)/gpl/gpl_equiv.v $(EQUIV_DIR)/in/netlist.v

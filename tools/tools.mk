@@ -50,3 +50,7 @@ log_file: equiv.log
 endef
 comma := ,
 equiv_run = $(EQUIV) --config $(1)
+
+# the equivalence target under the checker's name
+.PHONY: eqcheck
+eqcheck: equiv
