@@ -163,20 +163,25 @@ module seq #(
       f1_pc <= f1_pc + 9'd1;
   end
 
+  // A bundle behind a taken branch may still be loaded here, because its valid is
+  // cleared. That keeps the branch decision off the enables of these registers.
   always_ff @(posedge clk) begin
-    if (!freeze)
+    if (!freeze) begin
       f2_pc <= f1_pc;
-    if (!freeze && f2_valid && !flush)
+      d_pc  <= f2_pc;
+    end
+    if (!freeze && f2_valid)
       bundle_q <= bundle;
     if (do_arr)
       resume_pc <= d_pc + 9'd1;
   end
 
+  // PC register
   always_ff @(posedge clk) begin
     if (rst)
-      d_pc <= 9'd0;
-    else if (!freeze && f2_valid && !flush)
-      d_pc <= f2_pc;
+      pc <= 9'd0;
+    else if (bundle_valid)
+      pc <= d_pc;
   end
 
   // Busy, HALT and drain
@@ -340,6 +345,5 @@ module seq #(
   end
 
   assign array_mode = arr_active;
-  assign pc         = d_pc;
 
 endmodule
