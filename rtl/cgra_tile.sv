@@ -249,7 +249,8 @@ module cgra_tile #(
   );
 
   // Context memories
-  // Unit u = 4 * row + column; block transfers address them in pairs 2p, 2p + 1.
+  // Unit u = 4 * row + column. Block transfers address the units in pairs 2p and
+  // 2p + 1.
   logic [31:0] ctx_rdata [UNITS];
   logic [UNITS-1:0] ctx_bt_req;
   logic        bt_rd_ctx;
@@ -266,7 +267,7 @@ module cgra_tile #(
     end
   end
 
-  // Pairs of rows that are not built read as 0.
+  // Pairs of units that are not built read as 0.
   always_comb begin
     bt_mem_rdata = bt_rd_ctx ? 64'd0 : imem_bt_rdata;
     for (int p = 0; p < UNITS / 2; p++) begin

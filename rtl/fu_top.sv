@@ -1,7 +1,7 @@
 // One top-row slot. The word in D comes from the bundle in VLIW mode and straight
-// from the slot's context memory in array mode; it is decoded, its two registers
-// are read through the central file's bypass into the operand registers, and E runs
-// the ALU, the first multiplier stage and the address generator. Each cycle the slot
+// from the slot's context memory in array mode. It is decoded, its two registers are
+// read through the central file's bypass into the operand registers, and E runs the
+// ALU, the first multiplier stage and the address generator. Each cycle the slot
 // drives at most one next-write result (load in R, then multiply in E2, then ALU in
 // E), which the W register takes and which is also the unit's output to row 1.
 

@@ -1,9 +1,9 @@
 // Load/store crossbar between the four slots and the four scratchpad banks. The X
-// registers hold each slot's request while it bids; every bank grants the pending
-// merged write, then the block-transfer port, then the lowest slot, and an
+// registers hold each slot's request while it bids. Every bank grants the pending
+// merged write first, then the block-transfer port, then the lowest slot, and an
 // ungranted slot request stalls the tile. Read words come back two cycles after
-// their grant whatever the stall does, so each slot parks them in a small queue
-// and hands them out when its load reaches R.
+// their grant whatever the stall does, so each slot parks them in a small queue and
+// hands them out when its load reaches R.
 
 module lsu_xbar (
   input  logic         clk,
