@@ -169,12 +169,55 @@ register never meet in one cycle.
 Resets at the ports
 ~~~~~~~~~~~~~~~~~~~
 
-- ``rst_n`` alone: the AXI4-Lite channels stay up. AW, W and AR readies fall at the
-  first clk_axi edge after ``rst_n`` is sampled low, and the core enters reset one
-  clk_axi period later, so a request accepted before the readies fell is performed
-  normally. Requests taken from the buffers while the core is in reset get SLVERR.
-  Block-transfer readies are low while the core is in reset; ``done`` and ``irq`` are
-  0 then.
-- ``s_axi_aresetn`` alone: the channel readies fall, the channel buffers and any
-  owed response are dropped, and B and R valid fall. The core keeps running; an
-  access already performed keeps its effect.
+``rst_n`` alone leaves the AXI4-Lite channels up. The core's two reset stages move
+on the core edges half-way between clk_axi edges, so that the registered readies can
+fall at a clk_axi edge before the core enters reset. In the table ``s`` is the edge
+at which ``rst_n`` is first sampled low, for a one-cycle pulse.
+
+==============================  =====================  =====================
+event                           ``s`` is a clk_axi     ``s`` is a mid edge
+                                edge
+==============================  =====================  =====================
+first stage (request) set       s + 1                  s + 2
+AW, W, AR, ``bt_wr_ready`` and  s + 2                  s + 3
+``bt_rd_req_ready`` low (a
+transfer at this edge is still
+taken and performed normally)
+core in reset                   s + 3                  s + 4
+``done`` and ``irq`` low        s + 4                  s + 5
+both stages released            s + 5                  s + 6
+readies high                    s + 6                  s + 7
+==============================  =====================  =====================
+
+For a longer pulse, with ``h`` the first edge at which ``rst_n`` is sampled high
+again, both stages are released at ``h + 3`` if ``h`` is a clk_axi edge and at
+``h + 2`` otherwise, and the core stays in reset for at least two cycles. After the
+release the first block-transfer beat can be taken two cycles later and the first
+AXI4-Lite transfer three cycles later. A request that is performed while the core is
+in reset gets SLVERR with no effect (read data 0). The block-transfer port drops its
+accepted but unperformed beats and its owed responses in reset, so a response valid
+can fall without a transfer. ``aclk_phase`` must toggle for a core reset to take
+effect, and ``s_axi_aresetn`` must be applied at power-up.
+
+``s_axi_aresetn`` alone, counted in clk_axi edges: sampled low at A0, the readies fall
+at A1, the channel logic is in reset from A2 and performs no access, and at A3 the
+buffers, B valid and R valid are dropped. Sampled high at F0, the channel logic leaves
+reset at F1, the readies rise at F2 and the first transfer can be taken at F3. The
+core keeps running, and an access already performed keeps its effect.
+
+AXI4-Lite details
+~~~~~~~~~~~~~~~~~
+
+- A read may pass a write that still waits for its W beat, and a write may pass a
+  read that waits for its R to be taken. The older goes first only when both can be
+  performed, and the write on a tie.
+- A request is performed only when its B or R register is empty, so back-to-back
+  reads run at one per two AXI4-Lite periods. R valid rises one clk_axi period after
+  the read is accepted.
+- Address bits [1:0] are ignored. A write with no strobe set is OKAY and changes
+  nothing (a write to a read-only register is still SLVERR). START, the W1C bits and
+  IRQ_EN are in byte 0, ENTRY[8] is in byte 1.
+- A receiving channel's ready for the next edge is high when its buffer will hold no
+  entry, or one entry while the ready is low now.
+- Block-transfer reads of an unmapped address return 0, and reads of the instruction
+  memory return its contents (never the staging register).
