@@ -58,6 +58,10 @@ module fu_top (
   localparam logic [4:0] FUNC_MULLL = 5'd21;
   localparam logic [4:0] FUNC_MULHH = 5'd24;
 
+  function automatic logic is_store(input logic [5:0] code);
+    return code == OP_SW || code == OP_SWA;
+  endfunction
+
   // Decode
   logic [31:0] word;
   logic [5:0]  op;
@@ -110,9 +114,16 @@ module fu_top (
 
   // Register reads
   // A store reads its data register (rd) on the second port, where other forms
-  // read rb.
+  // read rb. The choice is made on each source before the mode select, which keeps
+  // the decode of a context word one mux level shorter on its way to the file.
+  logic [4:0] bundle_rb;
+  logic [4:0] ctx_rb;
+
+  assign bundle_rb = is_store(bundle_word[31:26]) ? bundle_word[25:21] : bundle_word[15:11];
+  assign ctx_rb    = is_store(ctx_word[31:26]) ? ctx_word[25:21] : ctx_word[15:11];
+
   assign raddr_a = word[20:16];
-  assign raddr_b = (is_sw || is_swa) ? word[25:21] : word[15:11];
+  assign raddr_b = d_array ? ctx_rb : bundle_rb;
 
   // Write-port collision check
   // A one-cycle result in D writes two cycles on, as does a multiply now in E or a
