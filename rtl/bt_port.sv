@@ -91,6 +91,7 @@ module bt_port (
   logic         rsp_load;
   logic         rsp_delivered;
   logic [63:0]  queue [3];
+  logic [63:0]  queue_out;
   logic [1:0]   queue_count;
   logic [1:0]   queue_head;
   logic [1:0]   queue_tail;
@@ -229,6 +230,10 @@ module bt_port (
   assign back_data = bt_bank_rvalid ? bt_bank_rdata : mem_data;
 
   // Response queue and registers
+  // The head never reaches 3, and the mux says so, so that no read lies past the
+  // end of the queue.
+  assign queue_out = queue_head[1] ? queue[2] : queue_head[0] ? queue[1] : queue[0];
+
   assign rsp_load = !rdp_rsp_valid || bt_rd_rsp_ready;
   assign rsp_delivered = rdp_rsp_valid && bt_rd_rsp_ready;
   assign queue_pop = rsp_load && queue_count != 2'd0;
@@ -240,7 +245,7 @@ module bt_port (
     else if (rsp_load)
       rdp_rsp_valid <= queue_count != 2'd0 || read_back;
     if (rsp_load)
-      rdp_rsp_data <= queue_count != 2'd0 ? queue[queue_head] : back_data;
+      rdp_rsp_data <= queue_count != 2'd0 ? queue_out : back_data;
   end
 
   // The entry is written on every return, so that only the pointers depend on
