@@ -1,0 +1,316 @@
+// Self-checking top-level testbench of the tile
+`timescale 1ns/1ps
+
+module cgra_tile_tb;
+
+  localparam int ARRAY_ROWS = 2;
+  localparam logic [31:0] TILE_ID = 32'h4347_0000 | ARRAY_ROWS;
+
+  // register offsets
+  localparam logic [11:0] REG_CTRL = 12'h000;
+  localparam logic [11:0] REG_STATUS = 12'h004;
+  localparam logic [11:0] REG_ENTRY = 12'h008;
+  localparam logic [11:0] REG_IRQ_EN = 12'h00C;
+  localparam logic [11:0] REG_CYCLES = 12'h010;
+  localparam logic [11:0] REG_OPS = 12'h014;
+  localparam logic [11:0] REG_STALLS = 12'h018;
+  localparam logic [11:0] REG_PC = 12'h01C;
+  localparam logic [11:0] REG_SCRATCH = 12'h020;
+  localparam logic [11:0] REG_ID = 12'h024;
+
+  // STATUS fields
+  localparam int BUSY = 0;
+  localparam int DONE = 1;
+  localparam int IRQ = 2;
+  localparam int ARRAY = 3;
+
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  localparam int HANDSHAKE_LIMIT = 4000;
+  localparam realtime DRIVE_DELAY = 0.1;
+  localparam longint WATCHDOG_CYCLES = 100_000;
+
+  typedef enum {READY_ALWAYS, READY_TOGGLE, READY_RANDOM, READY_STRETCH, READY_LOW} ready_mode_t;
+
+  // run options
+  real period_ns = 1.111;
+  int unsigned seed = 1;
+  int phase = 0;
+  string test = "";
+  string case_root = "tests/cases";
+
+  // tile ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic aclk_phase;
+  wire done;
+  wire irq;
+
+  logic s_axi_aresetn = 1'b0;
+  logic s_axi_awvalid = 1'b0;
+  wire s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  wire s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  wire s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  wire [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  wire s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  wire s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  wire [31:0] s_axi_rdata;
+  wire [1:0] s_axi_rresp;
+
+  logic bt_wr_valid = 1'b0;
+  wire bt_wr_ready;
+  logic [15:0] bt_wr_addr = '0;
+  logic [63:0] bt_wr_data = '0;
+  logic bt_rd_req_valid = 1'b0;
+  wire bt_rd_req_ready;
+  logic [15:0] bt_rd_req_addr = '0;
+  wire bt_rd_rsp_valid;
+  logic bt_rd_rsp_ready = 1'b0;
+  wire [63:0] bt_rd_rsp_data;
+
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  cgra_tile dut (
+    .clk,
+    .rst_n,
+    .aclk_phase,
+    .done,
+    .irq,
+    .s_axi_aresetn,
+    .s_axi_awvalid,
+    .s_axi_awready,
+    .s_axi_awaddr,
+    .s_axi_wvalid,
+    .s_axi_wready,
+    .s_axi_wdata,
+    .s_axi_wstrb,
+    .s_axi_bvalid,
+    .s_axi_bready,
+    .s_axi_bresp,
+    .s_axi_arvalid,
+    .s_axi_arready,
+    .s_axi_araddr,
+    .s_axi_rvalid,
+    .s_axi_rready,
+    .s_axi_rdata,
+    .s_axi_rresp,
+    .bt_wr_valid,
+    .bt_wr_ready,
+    .bt_wr_addr,
+    .bt_wr_data,
+    .bt_rd_req_valid,
+    .bt_rd_req_ready,
+    .bt_rd_req_addr,
+    .bt_rd_rsp_valid,
+    .bt_rd_rsp_ready,
+    .bt_rd_rsp_data,
+    .scan_en,
+    .scan_in,
+    .scan_out
+  );
+
+  // core clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // SoC's AXI4-Lite clock
+  // It toggles on every rising edge of clk, and +phase picks which of the two edges it rises on.
+  logic aclk_toggle = 1'b0;
+  bit aclk_start;
+  wire soc_aclk = aclk_toggle ^ aclk_start;
+
+  initial begin
+    void'($value$plusargs("phase=%d", phase));
+    aclk_start = phase[0];
+  end
+
+  always @(posedge clk) aclk_toggle <= ~aclk_toggle;
+
+  assign aclk_phase = soc_aclk;
+
+  longint unsigned clk_count;
+  realtime aclk_rise_time = -1.0;
+
+  always @(posedge clk) begin
+    clk_count++;
+    if (!soc_aclk) aclk_rise_time = $realtime;
+  end
+
+  // core-side sampling
+  clocking core_mon @(posedge clk);
+    default input #1step;
+    input rst_n, done, irq;
+    input bt_wr_valid, bt_wr_ready;
+    input bt_rd_req_valid, bt_rd_req_ready;
+    input bt_rd_rsp_valid, bt_rd_rsp_ready, bt_rd_rsp_data;
+    input s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid;
+    input soc_aclk;
+  endclocking
+
+  // failures
+  int failures;
+
+  task automatic fail(string why);
+    failures++;
+    $display("BENCH FAIL %s: %s (at %0.3f ns)", test, why, $realtime);
+    $error("%s", why);
+  endtask
+
+  // output checks
+  bit controls_armed;
+  bit axi_edges_armed;
+  int rst_low_edges;
+  int rst_high_edges;
+  int rst_mid;
+
+  always @(core_mon) begin
+    rst_low_edges = core_mon.rst_n ? 0 : rst_low_edges + 1;
+    rst_high_edges = core_mon.rst_n ? rst_high_edges + 1 : 0;
+    if (rst_low_edges == 1) rst_mid = core_mon.soc_aclk;
+
+    if (controls_armed && $isunknown({core_mon.done, core_mon.irq, core_mon.bt_wr_ready, core_mon.bt_rd_req_ready,
+                                      core_mon.bt_rd_rsp_valid, core_mon.s_axi_awready, core_mon.s_axi_wready,
+                                      core_mon.s_axi_bvalid, core_mon.s_axi_arready, core_mon.s_axi_rvalid}))
+      fail("a control output is unknown after reset");
+
+    // Edge s, where rst_n is first sampled low, counts as 1, and rst_mid is 1 when s falls between SoC edges.
+    // The readies are registered low at s + 2 and done and irq at s + 4, one edge later for a mid edge.
+    if (controls_armed && rst_low_edges >= 4 + rst_mid &&
+        (core_mon.s_axi_awready || core_mon.s_axi_wready || core_mon.s_axi_arready))
+      fail("an AXI4-Lite request ready is high while rst_n is asserted");
+    if (controls_armed && rst_low_edges >= 4 + rst_mid && (core_mon.bt_wr_ready || core_mon.bt_rd_req_ready))
+      fail("a block-transfer ready is high while rst_n is asserted");
+    if (controls_armed && rst_low_edges >= 6 + rst_mid && (core_mon.done || core_mon.irq))
+      fail("done or irq is high while the core is in reset");
+  end
+
+  // AXI4-Lite outputs move only with the SoC's clock
+  wire [39:0] axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
+                             s_axi_rvalid, s_axi_rdata, s_axi_rresp};
+
+  always @(axi_outputs)
+    if (axi_edges_armed)
+      assert ($realtime == aclk_rise_time)
+      else fail($sformatf("an AXI4-Lite output changed %0.3f ns after the SoC's clock edge",
+                          $realtime - aclk_rise_time));
+
+  property axi_outputs_follow_soc_clock;
+    @(posedge clk) disable iff (!axi_edges_armed) !soc_aclk |-> $stable(axi_outputs);
+  endproperty
+
+  assert property (axi_outputs_follow_soc_clock)
+  else fail("an AXI4-Lite output changed at a core edge that is not an edge of the SoC's clock");
+
+  // ready patterns of the sending channels
+  function automatic bit ready_pattern(ready_mode_t mode, inout bit level, inout int left);
+    case (mode)
+      READY_ALWAYS: level = 1'b1;
+      READY_TOGGLE: level = !level;
+      READY_RANDOM: level = 1'($urandom);
+      READY_LOW: level = 1'b0;
+      default: begin
+        if (left > 0) begin
+          left--;
+        end else begin
+          level = !level;
+          left = level ? $urandom_range(3, 0) : $urandom_range(60, 16);
+        end
+      end
+    endcase
+    return level;
+  endfunction
+
+  function automatic ready_mode_t random_ready_mode();
+    return ready_mode_t'($urandom_range(3, 0));
+  endfunction
+
+  // The bench's tasks are methods of classes so that the simulator compiles each one once, not again at
+  // every call, which made the build many times slower. Methods work around three faults of the simulator
+  // that we saw in them. They wait for an edge by counting edges, because an event control could resume on
+  // an edge that had already passed. They drive with a delayed assignment, because a clocking drive landed
+  // one edge late. Their loops end on a condition and never by break, which lost the last assignment.
+  int unsigned core_edges;
+  int unsigned axi_edges;
+
+  always @(core_mon) core_edges++;
+
+  always @(axi_mon) axi_edges++;
+
+  class bench_base;
+
+    task core_step();
+      int unsigned seen = core_edges;
+
+      wait (core_edges != seen);
+    endtask
+
+    task axi_step();
+      int unsigned seen = axi_edges;
+
+      wait (axi_edges != seen);
+    endtask
+
+    task axi_sync();
+      axi_step();
+    endtask
+
+  endclass
+
+`include "cgra_tile_tb_axi.svh"
+`include "cgra_tile_tb_bt.svh"
+`include "cgra_tile_tb_cases.svh"
+`include "cgra_tile_tb_runs.svh"
+
+  // watchdog
+  initial begin
+    @(posedge clk);
+    #(period_ns * WATCHDOG_CYCLES);
+    fail("watchdog: the run did not finish");
+    $fatal(1, "watchdog");
+  end
+
+  tile_test bench;
+
+  initial begin
+    bench = new();
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($urandom(seed));
+
+    bench.power_on_reset();
+
+    case (test)
+      "workload": bench.run_workload();
+      "vliw": bench.run_vliw();
+      "conflict": bench.run_conflict();
+      "array": bench.run_array();
+      "bt_traffic": bench.run_bt_traffic();
+      "axi": bench.run_axi();
+      "rst_core": bench.run_rst_core();
+      "rst_axi": bench.run_rst_axi();
+      default: fail($sformatf("unknown test '%s'", test));
+    endcase
+
+    repeat (8) @(core_mon);
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d checks failed", test, failures);
+    $finish;
+  end
+
+endmodule
