@@ -1,0 +1,36 @@
+include = "signoff/cgra_tile.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/cgra_tile/synth/cgra_tile.v"
+def = "build/cgra_tile/final/cgra_tile.def"
+gds = "build/cgra_tile/final/cgra_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[power]
+workload = "test=workload"
