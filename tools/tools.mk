@@ -54,3 +54,10 @@ equiv_run = $(EQUIV) --config $(1)
 # the equivalence target under the checker's name
 .PHONY: eqcheck
 eqcheck: equiv
+
+# every tool of this file on the path
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	    command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
