@@ -129,7 +129,7 @@ module cgra_tile_tb;
   // SoC's AXI4-Lite clock
   // It toggles on every rising edge of clk, and +phase picks which of the two edges it rises on.
   logic aclk_toggle = 1'b0;
-  bit aclk_start;
+  bit aclk_start = 1'b0;
   wire soc_aclk = aclk_toggle ^ aclk_start;
 
   initial begin
@@ -141,7 +141,7 @@ module cgra_tile_tb;
 
   assign aclk_phase = soc_aclk;
 
-  longint unsigned clk_count;
+  longint unsigned clk_count = 0;
   realtime aclk_rise_time = -1.0;
 
   always @(posedge clk) begin
@@ -161,7 +161,7 @@ module cgra_tile_tb;
   endclocking
 
   // failures
-  int failures;
+  int failures = 0;
 
   task automatic fail(string why);
     failures++;
@@ -170,11 +170,11 @@ module cgra_tile_tb;
   endtask
 
   // output checks
-  bit controls_armed;
-  bit axi_edges_armed;
-  int rst_low_edges;
-  int rst_high_edges;
-  int rst_mid;
+  bit controls_armed = 1'b0;
+  bit axi_edges_armed = 1'b0;
+  int rst_low_edges = 0;
+  int rst_high_edges = 0;
+  int rst_mid = 0;
 
   always @(core_mon) begin
     rst_low_edges = core_mon.rst_n ? 0 : rst_low_edges + 1;
@@ -242,8 +242,8 @@ module cgra_tile_tb;
   // that we saw in them. They wait for an edge by counting edges, because an event control could resume on
   // an edge that had already passed. They drive with a delayed assignment, because a clocking drive landed
   // one edge late. Their loops end on a condition and never by break, which lost the last assignment.
-  int unsigned core_edges;
-  int unsigned axi_edges;
+  int unsigned core_edges = 0;
+  int unsigned axi_edges = 0;
 
   always @(core_mon) core_edges++;
 

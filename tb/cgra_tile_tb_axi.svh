@@ -14,26 +14,26 @@
 
   ready_mode_t axi_b_mode = READY_ALWAYS;
   ready_mode_t axi_r_mode = READY_ALWAYS;
-  bit b_level;
-  bit r_level;
-  int b_left;
-  int r_left;
+  bit b_level = 1'b0;
+  bit r_level = 1'b0;
+  int b_left = 0;
+  int r_left = 0;
 
   // set while the bench holds s_axi_aresetn, so that every transfer in flight is given up
-  bit axi_abort;
+  bit axi_abort = 1'b0;
 
   // time of the last handshake of each request channel
-  realtime aw_taken_at;
-  realtime w_taken_at;
-  realtime ar_taken_at;
+  realtime aw_taken_at = 0.0;
+  realtime w_taken_at = 0.0;
+  realtime ar_taken_at = 0.0;
 
   // response channel checks
-  int aresetn_low_edges;
-  int aresetn_high_edges;
-  bit b_held;
-  bit r_held;
-  logic [1:0] b_held_resp;
-  logic [33:0] r_held_beat;
+  int aresetn_low_edges = 0;
+  int aresetn_high_edges = 0;
+  bit b_held = 1'b0;
+  bit r_held = 1'b0;
+  logic [1:0] b_held_resp = '0;
+  logic [33:0] r_held_beat = '0;
 
   always @(axi_mon) begin
     aresetn_low_edges = axi_mon.s_axi_aresetn ? 0 : aresetn_low_edges + 1;

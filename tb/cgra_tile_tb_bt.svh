@@ -1,27 +1,27 @@
 // Block-transfer master on the core clock
 
-  int bt_gap_max;
+  int bt_gap_max = 0;
   ready_mode_t bt_rsp_mode = READY_ALWAYS;
-  bit rsp_level;
-  int rsp_left;
+  bit rsp_level = 1'b0;
+  int rsp_left = 0;
 
   // set while the bench holds rst_n, so that every transfer in flight is given up
-  bit bt_abort;
+  bit bt_abort = 1'b0;
 
-  realtime bt_wr_taken_at;
-  realtime bt_req_taken_at;
+  realtime bt_wr_taken_at = 0.0;
+  realtime bt_req_taken_at = 0.0;
 
   // Read requests get tags in the order they are accepted, and responses take them in the same order.
-  int unsigned bt_tag_next;
-  int unsigned bt_tag_answered;
+  int unsigned bt_tag_next = 0;
+  int unsigned bt_tag_answered = 0;
   logic [63:0] bt_answers [int unsigned];
 
   // response channel
-  bit rsp_held;
-  logic [63:0] rsp_held_data;
+  bit rsp_held = 1'b0;
+  logic [63:0] rsp_held_data = '0;
 
   always @(core_mon) begin
-    if (core_mon.bt_rd_rsp_valid && core_mon.bt_rd_rsp_ready) begin
+    if (controls_armed && core_mon.bt_rd_rsp_valid && core_mon.bt_rd_rsp_ready) begin
       if (bt_tag_answered != bt_tag_next) begin
         bt_answers[bt_tag_answered] = core_mon.bt_rd_rsp_data;
         bt_tag_answered++;
@@ -31,7 +31,7 @@
     end
 
     // A response may be dropped until the core reset has let go, which takes up to two SoC clock periods.
-    if (rsp_held && rst_high_edges > 8 && !(core_mon.bt_rd_rsp_valid && core_mon.bt_rd_rsp_data === rsp_held_data))
+    if (controls_armed && rsp_held && rst_high_edges > 8 && !(core_mon.bt_rd_rsp_valid && core_mon.bt_rd_rsp_data === rsp_held_data))
       fail("block-transfer response valid or data changed while bt_rd_rsp_ready was low");
     rsp_held = core_mon.bt_rd_rsp_valid && !core_mon.bt_rd_rsp_ready;
     rsp_held_data = core_mon.bt_rd_rsp_data;

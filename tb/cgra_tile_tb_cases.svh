@@ -13,13 +13,13 @@
   beat_t case_check[$];
   logic [31:0] case_info [0:5];
 
-  longint unsigned case_started_at;
-  longint unsigned done_rose_at;
-  logic [31:0] case_cycles;
-  logic [31:0] case_ops;
-  logic [31:0] case_stalls;
-  bit case_saw_array;
-  bit irq_enabled;
+  longint unsigned case_started_at = 0;
+  longint unsigned done_rose_at = 0;
+  logic [31:0] case_cycles = '0;
+  logic [31:0] case_ops = '0;
+  logic [31:0] case_stalls = '0;
+  bit case_saw_array = 1'b0;
+  bit irq_enabled = 1'b0;
 
   always @(posedge done) done_rose_at = clk_count;
 

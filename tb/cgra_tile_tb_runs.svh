@@ -6,12 +6,12 @@
   localparam int ALU_SUB = 1;
 
   // SCRATCH as last written
-  logic [31:0] scratch_model;
+  logic [31:0] scratch_model = '0;
 
   // edges at which a request waited for its ready
-  int aw_waits;
-  int w_waits;
-  int ar_waits;
+  int aw_waits = 0;
+  int w_waits = 0;
+  int ar_waits = 0;
 
   always @(axi_mon) begin
     if (axi_mon.s_axi_awvalid && !axi_mon.s_axi_awready) aw_waits++;
@@ -20,8 +20,8 @@
   end
 
   // reset scenarios
-  realtime released_at;
-  bit traffic_stop;
+  realtime released_at = 0.0;
+  bit traffic_stop = 1'b0;
 
   class tile_test extends case_runner;
 
