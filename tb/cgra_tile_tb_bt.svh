@@ -31,7 +31,8 @@
     end
 
     // A response may be dropped until the core reset has let go, which takes up to two SoC clock periods.
-    if (controls_armed && rsp_held && rst_high_edges > 8 && !(core_mon.bt_rd_rsp_valid && core_mon.bt_rd_rsp_data === rsp_held_data))
+    if (controls_armed && rsp_held && rst_high_edges > 8 &&
+        !(core_mon.bt_rd_rsp_valid && core_mon.bt_rd_rsp_data === rsp_held_data))
       fail("block-transfer response valid or data changed while bt_rd_rsp_ready was low");
     rsp_held = core_mon.bt_rd_rsp_valid && !core_mon.bt_rd_rsp_ready;
     rsp_held_data = core_mon.bt_rd_rsp_data;

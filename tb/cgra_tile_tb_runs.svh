@@ -186,12 +186,28 @@
 
         bt_rsp_mode = ready_mode_t'((pass / 8) % 4);
         bt_gap_max = (pass / 4) % 3;
-        case ($urandom_range(2, 0))
+        case ($urandom_range(3, 0))
           0: begin
             bt_write_ok(spare[k], value);
             spare_value[k] = value;
           end
           1: if (spare_value.exists(k)) bt_expect(spare[k], spare_value[k], "spare word");
+          2: begin
+            logic [15:0] words[$];
+            logic [63:0] values[$];
+
+            // back-to-back beats, so that a beat held by a store's merged write backs up the channel
+            bt_gap_max = 0;
+            for (int i = 0; i < 8; i++) begin
+              int j = (k + i) % spare.size();
+
+              spare_value[j] = {$urandom, $urandom};
+              bt_write_ok(spare[j], spare_value[j]);
+              words.push_back(spare[j]);
+              values.push_back(spare_value[j]);
+            end
+            bt_expect_all(words, values, "spare word burst");
+          end
           default: begin
             logic [63:0] old_value = spare_value.exists(k) ? spare_value[k] : 'x;
             logic [63:0] data;
@@ -230,24 +246,25 @@
       axi_sync();
       case_clear();
 
-      bt_outstanding_limit(spare[0]);
+      bt_outstanding_limit(spare);
       bt_map_edges();
       bt_bundle_staging(bundle, bundle - 1);
     endtask
 
     // With the response held back, the request ready must fall once four reads are outstanding and the
-    // channel's two-entry buffer is full at most.
-    task bt_outstanding_limit(input logic [15:0] word);
+    // channel's two-entry buffer is full at most. Write beats offered meanwhile may queue behind the reads.
+    task bt_outstanding_limit(input logic [15:0] spare[$]);
       int taken = 0;
-      int unsigned first = bt_tag_next;
+      int unsigned first;
       logic [63:0] expected;
       logic [63:0] data;
+      logic [63:0] values[$];
       bit ok;
 
-      bt_read(word, expected, ok);
+      bt_read(spare[0], expected, ok);
       first = bt_tag_next;
       bt_rsp_mode = READY_LOW;
-      bt_rd_req_addr <= #DRIVE_DELAY word;
+      bt_rd_req_addr <= #DRIVE_DELAY spare[0];
       bt_rd_req_valid <= #DRIVE_DELAY 1'b1;
       repeat (60) begin
         core_step();
@@ -259,19 +276,28 @@
       if (taken < 1 || taken > 6)
         fail($sformatf("%0d read requests taken with the response held back", taken));
 
-      bt_rsp_mode = READY_TOGGLE;
-      ok = 1'b0;
-      for (int n = 0; n < HANDSHAKE_LIMIT && !ok; n++) begin
-        core_step();
-        ok = core_mon.bt_rd_req_valid && core_mon.bt_rd_req_ready;
-      end
-      bt_tag_next++;
-      bt_rd_req_valid <= #DRIVE_DELAY 1'b0;
+      for (int i = 1; i <= 6; i++) values.push_back({$urandom, $urandom});
+      bt_gap_max = 0;
+      fork
+        foreach (values[i]) bt_write_ok(spare[i + 1], values[i]);
+        begin
+          repeat (40) core_step();
+          bt_rsp_mode = READY_TOGGLE;
+          ok = 1'b0;
+          for (int n = 0; n < HANDSHAKE_LIMIT && !ok; n++) begin
+            core_step();
+            ok = core_mon.bt_rd_req_valid && core_mon.bt_rd_req_ready;
+          end
+          bt_tag_next++;
+          bt_rd_req_valid <= #DRIVE_DELAY 1'b0;
+        end
+      join
       for (int unsigned tag = first; tag < bt_tag_next; tag++) begin
         bt_answer(tag, data, ok);
         if (ok && data !== expected) fail($sformatf("held-back read %0d returned 0x%016h", tag - first, data));
       end
       bt_rsp_mode = READY_ALWAYS;
+      foreach (values[i]) bt_expect(spare[i + 1], values[i], "beat written behind held reads");
     endtask
 
     // addresses outside the map, and context units that are not built
