@@ -28,7 +28,6 @@ module cgra_tile_tb;
   localparam logic [1:0] SLVERR = 2'd2;
 
   localparam int HANDSHAKE_LIMIT = 4000;
-  localparam realtime DRIVE_DELAY = 0.1;
   localparam longint WATCHDOG_CYCLES = 100_000;
 
   typedef enum {READY_ALWAYS, READY_TOGGLE, READY_RANDOM, READY_STRETCH, READY_LOW} ready_mode_t;
@@ -43,7 +42,7 @@ module cgra_tile_tb;
   // tile ports
   logic clk = 1'b0;
   logic rst_n = 1'b0;
-  logic aclk_phase;
+  logic aclk_phase = 1'b0;
   wire done;
   wire irq;
 
@@ -80,6 +79,29 @@ module cgra_tile_tb;
   logic scan_en = 1'b0;
   logic [15:0] scan_in = '0;
   wire [15:0] scan_out;
+
+  // next values of the inputs
+  typedef struct packed {
+    logic rst_n;
+    logic s_axi_aresetn;
+    logic s_axi_awvalid;
+    logic [11:0] s_axi_awaddr;
+    logic s_axi_wvalid;
+    logic [31:0] s_axi_wdata;
+    logic [3:0] s_axi_wstrb;
+    logic s_axi_bready;
+    logic s_axi_arvalid;
+    logic [11:0] s_axi_araddr;
+    logic s_axi_rready;
+    logic bt_wr_valid;
+    logic [15:0] bt_wr_addr;
+    logic [63:0] bt_wr_data;
+    logic bt_rd_req_valid;
+    logic [15:0] bt_rd_req_addr;
+    logic bt_rd_rsp_ready;
+  } tile_inputs_t;
+
+  tile_inputs_t drive = '0;
 
   cgra_tile dut (
     .clk,
@@ -139,14 +161,35 @@ module cgra_tile_tb;
 
   always @(posedge clk) aclk_toggle <= ~aclk_toggle;
 
-  assign aclk_phase = soc_aclk;
-
-  longint unsigned clk_count = 0;
   realtime aclk_rise_time = -1.0;
 
-  always @(posedge clk) begin
-    clk_count++;
+  always @(posedge clk)
     if (!soc_aclk) aclk_rise_time = $realtime;
+
+  // input drive
+  // Every input of the tile, aclk_phase included, changes at the falling edge of clk, half a core period after
+  // the edge that launched it. The tile's gated clocks rise a few scheduling steps after clk, and an input that
+  // moved in the time step of a clock edge, or by a delayed assignment between edges, could reach their
+  // registers one edge early or late. Tasks set the fields of drive at any time after an edge.
+  always @(negedge clk) begin
+    aclk_phase <= soc_aclk;
+    rst_n <= drive.rst_n;
+    s_axi_aresetn <= drive.s_axi_aresetn;
+    s_axi_awvalid <= drive.s_axi_awvalid;
+    s_axi_awaddr <= drive.s_axi_awaddr;
+    s_axi_wvalid <= drive.s_axi_wvalid;
+    s_axi_wdata <= drive.s_axi_wdata;
+    s_axi_wstrb <= drive.s_axi_wstrb;
+    s_axi_bready <= drive.s_axi_bready;
+    s_axi_arvalid <= drive.s_axi_arvalid;
+    s_axi_araddr <= drive.s_axi_araddr;
+    s_axi_rready <= drive.s_axi_rready;
+    bt_wr_valid <= drive.bt_wr_valid;
+    bt_wr_addr <= drive.bt_wr_addr;
+    bt_wr_data <= drive.bt_wr_data;
+    bt_rd_req_valid <= drive.bt_rd_req_valid;
+    bt_rd_req_addr <= drive.bt_rd_req_addr;
+    bt_rd_rsp_ready <= drive.bt_rd_rsp_ready;
   end
 
   // core-side sampling
@@ -201,11 +244,20 @@ module cgra_tile_tb;
   wire [39:0] axi_outputs = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
                              s_axi_rvalid, s_axi_rdata, s_axi_rresp};
 
+  realtime axi_change_times[$];
+
   always @(axi_outputs)
-    if (axi_edges_armed)
-      assert ($realtime == aclk_rise_time)
-      else fail($sformatf("an AXI4-Lite output changed %0.3f ns after the SoC's clock edge",
-                          $realtime - aclk_rise_time));
+    if (axi_edges_armed && (axi_change_times.size() == 0 || axi_change_times[$] != $realtime))
+      axi_change_times.push_back($realtime);
+
+  // Changes are judged at the falling edge of clk, once the time of the latest SoC edge has settled.
+  always @(negedge clk) begin
+    foreach (axi_change_times[i])
+      if (axi_change_times[i] != aclk_rise_time)
+        fail($sformatf("an AXI4-Lite output changed at %0.3f ns, %0.3f ns after the SoC's clock edge",
+                       axi_change_times[i], axi_change_times[i] - aclk_rise_time));
+    axi_change_times.delete();
+  end
 
   property axi_outputs_follow_soc_clock;
     @(posedge clk) disable iff (!axi_edges_armed) !soc_aclk |-> $stable(axi_outputs);
@@ -240,21 +292,28 @@ module cgra_tile_tb;
   // The bench's tasks are methods of classes so that the simulator compiles each one once, not again at
   // every call, which made the build many times slower. Methods work around three faults of the simulator
   // that we saw in them. They wait for an edge by counting edges, because an event control could resume on
-  // an edge that had already passed. They drive with a delayed assignment, because a clocking drive landed
-  // one edge late. Their loops end on a condition and never by break, which lost the last assignment.
-  int unsigned core_edges = 0;
+  // an edge that had already passed. They drive through drive, because a clocking drive landed one edge late.
+  // Their loops end on a condition and never by break, which lost the last assignment.
+  longint unsigned clk_count = 0;
+  longint unsigned done_rose_at = 0;
   int unsigned axi_edges = 0;
+  logic done_before = 1'b0;
 
-  always @(core_mon) core_edges++;
+  // The edge after which done rose is the one before the first edge that samples it high.
+  always @(core_mon) begin
+    clk_count++;
+    if (core_mon.done === 1'b1 && done_before !== 1'b1) done_rose_at = clk_count - 1;
+    done_before = core_mon.done;
+  end
 
   always @(axi_mon) axi_edges++;
 
   class bench_base;
 
     task core_step();
-      int unsigned seen = core_edges;
+      longint unsigned seen = clk_count;
 
-      wait (core_edges != seen);
+      wait (clk_count != seen);
     endtask
 
     task axi_step();

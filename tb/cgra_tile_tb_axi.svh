@@ -88,33 +88,33 @@
     // channels
     task axi_aw(input logic [11:0] addr, output bit ok);
       axi_on_edge("AW");
-      s_axi_awaddr <= #DRIVE_DELAY addr;
-      s_axi_awvalid <= #DRIVE_DELAY 1'b1;
+      drive.s_axi_awaddr = addr;
+      drive.s_axi_awvalid = 1'b1;
       ok = 1'b0;
       for (int n = 0; n < HANDSHAKE_LIMIT && !ok && !axi_abort; n++) begin
         axi_step();
         ok = axi_mon.s_axi_awvalid && axi_mon.s_axi_awready;
       end
       if (ok) aw_taken_at = $realtime;
-      s_axi_awvalid <= #DRIVE_DELAY 1'b0;
-      s_axi_awaddr <= #DRIVE_DELAY 12'($urandom);
+      drive.s_axi_awvalid = 1'b0;
+      drive.s_axi_awaddr = 12'($urandom);
       if (!ok && !axi_abort) fail($sformatf("AW of %s was never accepted", reg_name(addr)));
     endtask
 
     task axi_w(input logic [31:0] data, input logic [3:0] strb, output bit ok);
       axi_on_edge("W");
-      s_axi_wdata <= #DRIVE_DELAY data;
-      s_axi_wstrb <= #DRIVE_DELAY strb;
-      s_axi_wvalid <= #DRIVE_DELAY 1'b1;
+      drive.s_axi_wdata = data;
+      drive.s_axi_wstrb = strb;
+      drive.s_axi_wvalid = 1'b1;
       ok = 1'b0;
       for (int n = 0; n < HANDSHAKE_LIMIT && !ok && !axi_abort; n++) begin
         axi_step();
         ok = axi_mon.s_axi_wvalid && axi_mon.s_axi_wready;
       end
       if (ok) w_taken_at = $realtime;
-      s_axi_wvalid <= #DRIVE_DELAY 1'b0;
-      s_axi_wdata <= #DRIVE_DELAY $urandom;
-      s_axi_wstrb <= #DRIVE_DELAY 4'($urandom);
+      drive.s_axi_wvalid = 1'b0;
+      drive.s_axi_wdata = $urandom;
+      drive.s_axi_wstrb = 4'($urandom);
       if (!ok && !axi_abort) fail("W was never accepted");
     endtask
 
@@ -122,29 +122,29 @@
       ok = 1'b0;
       resp = 2'bxx;
       for (int n = 0; n < HANDSHAKE_LIMIT && !ok && !axi_abort; n++) begin
-        s_axi_bready <= #DRIVE_DELAY ready_pattern(axi_b_mode, b_level, b_left);
+        drive.s_axi_bready = ready_pattern(axi_b_mode, b_level, b_left);
         axi_step();
         if (axi_mon.s_axi_bvalid && axi_mon.s_axi_bready) begin
           ok = 1'b1;
           resp = axi_mon.s_axi_bresp;
         end
       end
-      s_axi_bready <= #DRIVE_DELAY 1'b0;
+      drive.s_axi_bready = 1'b0;
       if (!ok && !axi_abort) fail("no write response");
     endtask
 
     task axi_ar(input logic [11:0] addr, output bit ok);
       axi_on_edge("AR");
-      s_axi_araddr <= #DRIVE_DELAY addr;
-      s_axi_arvalid <= #DRIVE_DELAY 1'b1;
+      drive.s_axi_araddr = addr;
+      drive.s_axi_arvalid = 1'b1;
       ok = 1'b0;
       for (int n = 0; n < HANDSHAKE_LIMIT && !ok && !axi_abort; n++) begin
         axi_step();
         ok = axi_mon.s_axi_arvalid && axi_mon.s_axi_arready;
       end
       if (ok) ar_taken_at = $realtime;
-      s_axi_arvalid <= #DRIVE_DELAY 1'b0;
-      s_axi_araddr <= #DRIVE_DELAY 12'($urandom);
+      drive.s_axi_arvalid = 1'b0;
+      drive.s_axi_araddr = 12'($urandom);
       if (!ok && !axi_abort) fail($sformatf("AR of %s was never accepted", reg_name(addr)));
     endtask
 
@@ -153,7 +153,7 @@
       resp = 2'bxx;
       data = 'x;
       for (int n = 0; n < HANDSHAKE_LIMIT && !ok && !axi_abort; n++) begin
-        s_axi_rready <= #DRIVE_DELAY ready_pattern(axi_r_mode, r_level, r_left);
+        drive.s_axi_rready = ready_pattern(axi_r_mode, r_level, r_left);
         axi_step();
         if (axi_mon.s_axi_rvalid && axi_mon.s_axi_rready) begin
           ok = 1'b1;
@@ -161,7 +161,7 @@
           data = axi_mon.s_axi_rdata;
         end
       end
-      s_axi_rready <= #DRIVE_DELAY 1'b0;
+      drive.s_axi_rready = 1'b0;
       if (!ok && !axi_abort) fail("no read response");
     endtask
 

@@ -37,32 +37,32 @@
     rsp_held = core_mon.bt_rd_rsp_valid && !core_mon.bt_rd_rsp_ready;
     rsp_held_data = core_mon.bt_rd_rsp_data;
 
-    bt_rd_rsp_ready <= #DRIVE_DELAY ready_pattern(bt_rsp_mode, rsp_level, rsp_left);
+    drive.bt_rd_rsp_ready = ready_pattern(bt_rsp_mode, rsp_level, rsp_left);
   end
 
   class block_transfer_master extends axi_master;
 
     task bt_write(input logic [15:0] addr, input logic [63:0] data, output bit ok);
       repeat ($urandom_range(bt_gap_max, 0)) core_step();
-      bt_wr_addr <= #DRIVE_DELAY addr;
-      bt_wr_data <= #DRIVE_DELAY data;
-      bt_wr_valid <= #DRIVE_DELAY 1'b1;
+      drive.bt_wr_addr = addr;
+      drive.bt_wr_data = data;
+      drive.bt_wr_valid = 1'b1;
       ok = 1'b0;
       for (int n = 0; n < HANDSHAKE_LIMIT && !ok && !bt_abort; n++) begin
         core_step();
         ok = core_mon.bt_wr_valid && core_mon.bt_wr_ready;
       end
       if (ok) bt_wr_taken_at = $realtime;
-      bt_wr_valid <= #DRIVE_DELAY 1'b0;
-      bt_wr_addr <= #DRIVE_DELAY 16'($urandom);
-      bt_wr_data <= #DRIVE_DELAY {$urandom, $urandom};
+      drive.bt_wr_valid = 1'b0;
+      drive.bt_wr_addr = 16'($urandom);
+      drive.bt_wr_data = {$urandom, $urandom};
       if (!ok && !bt_abort) fail($sformatf("block-transfer write of 0x%04h was never accepted", addr));
     endtask
 
     task bt_request(input logic [15:0] addr, output int unsigned tag, output bit ok);
       repeat ($urandom_range(bt_gap_max, 0)) core_step();
-      bt_rd_req_addr <= #DRIVE_DELAY addr;
-      bt_rd_req_valid <= #DRIVE_DELAY 1'b1;
+      drive.bt_rd_req_addr = addr;
+      drive.bt_rd_req_valid = 1'b1;
       ok = 1'b0;
       for (int n = 0; n < HANDSHAKE_LIMIT && !ok && !bt_abort; n++) begin
         core_step();
@@ -73,8 +73,8 @@
         bt_req_taken_at = $realtime;
         bt_tag_next++;
       end
-      bt_rd_req_valid <= #DRIVE_DELAY 1'b0;
-      bt_rd_req_addr <= #DRIVE_DELAY 16'($urandom);
+      drive.bt_rd_req_valid = 1'b0;
+      drive.bt_rd_req_addr = 16'($urandom);
       if (!ok && !bt_abort) fail($sformatf("block-transfer read request of 0x%04h was never accepted", addr));
     endtask
 

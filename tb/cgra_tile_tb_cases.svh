@@ -14,14 +14,11 @@
   logic [31:0] case_info [0:5];
 
   longint unsigned case_started_at = 0;
-  longint unsigned done_rose_at = 0;
   logic [31:0] case_cycles = '0;
   logic [31:0] case_ops = '0;
   logic [31:0] case_stalls = '0;
   bit case_saw_array = 1'b0;
   bit irq_enabled = 1'b0;
-
-  always @(posedge done) done_rose_at = clk_count;
 
   // $readmemh targets
   logic [79:0] mem_words [0:CASE_WORDS-1];
@@ -108,8 +105,8 @@
         fail($sformatf("%s: STATUS 0x%08h shows DONE while the tile is still busy", what, status));
       if (status[IRQ] !== irq_enabled)
         fail($sformatf("%s: STATUS.IRQ is %0d with IRQ_EN %0d", what, status[IRQ], irq_enabled));
-      if (done !== 1'b1 || irq !== irq_enabled)
-        fail($sformatf("%s: done %b and irq %b after HALT", what, done, irq));
+      if (core_mon.done !== 1'b1 || core_mon.irq !== irq_enabled)
+        fail($sformatf("%s: done %b and irq %b after HALT", what, core_mon.done, core_mon.irq));
     endtask
 
     task case_counters();
@@ -147,8 +144,9 @@
     task case_clear();
       write_reg(REG_STATUS, (32'h1 << DONE) | (32'h1 << IRQ));
       expect_reg(REG_STATUS, 32'h0, 32'h7);
-      if (done !== 1'b0 || irq !== 1'b0)
-        fail($sformatf("case %s: done %b and irq %b after clearing STATUS", case_name, done, irq));
+      if (core_mon.done !== 1'b0 || core_mon.irq !== 1'b0)
+        fail($sformatf("case %s: done %b and irq %b after clearing STATUS", case_name, core_mon.done,
+                       core_mon.irq));
     endtask
 
     task run_case(input string name, input bit exact_counters = 1'b1);

@@ -28,10 +28,10 @@
     // reset at power-on
     task power_on_reset();
       repeat (16) core_step();
-      rst_n <= #DRIVE_DELAY 1'b1;
+      drive.rst_n = 1'b1;
 
       axi_step();
-      s_axi_aresetn <= #DRIVE_DELAY 1'b1;
+      drive.s_axi_aresetn = 1'b1;
       controls_armed = 1'b1;
       axi_edges_armed = 1'b1;
       wait_readies("the power-on reset");
@@ -177,10 +177,10 @@
       bt_expect(16'h1000 + 16'(2 * bundle), bundle_half[0], "instruction bundle, low half");
       bt_expect(16'h1001 + 16'(2 * bundle), bundle_half[1], "instruction bundle, high half");
       foreach (pairs[u]) bt_expect(16'h2000 + 16'(256 * pairs[u] + entry[u]), context_word[u], "context word");
-      if (done) fail("fir ended before the instruction and context writes were done");
+      if (core_mon.done) fail("fir ended before the instruction and context writes were done");
 
       // scratchpad words that fir leaves alone, with every response pattern
-      for (int pass = 0; !done && pass < 400; pass++) begin
+      for (int pass = 0; !core_mon.done && pass < 400; pass++) begin
         int k = $urandom_range(spare.size() - 1, 0);
         logic [63:0] value = {$urandom, $urandom};
 
@@ -230,7 +230,7 @@
             spare_value[k] = value;
           end
         endcase
-        if (!done) beats_while_busy++;
+        if (!core_mon.done) beats_while_busy++;
       end
       if (beats_while_busy < 8) fail($sformatf("only %0d block transfers while fir ran", beats_while_busy));
 
@@ -264,8 +264,8 @@
       bt_read(spare[0], expected, ok);
       first = bt_tag_next;
       bt_rsp_mode = READY_LOW;
-      bt_rd_req_addr <= #DRIVE_DELAY spare[0];
-      bt_rd_req_valid <= #DRIVE_DELAY 1'b1;
+      drive.bt_rd_req_addr = spare[0];
+      drive.bt_rd_req_valid = 1'b1;
       repeat (60) begin
         core_step();
         if (core_mon.bt_rd_req_valid && core_mon.bt_rd_req_ready) begin
@@ -289,7 +289,7 @@
             ok = core_mon.bt_rd_req_valid && core_mon.bt_rd_req_ready;
           end
           bt_tag_next++;
-          bt_rd_req_valid <= #DRIVE_DELAY 1'b0;
+          drive.bt_rd_req_valid = 1'b0;
         end
       join
       for (int unsigned tag = first; tag < bt_tag_next; tag++) begin
@@ -454,10 +454,11 @@
       expect_reg(REG_STATUS, (32'h1 << DONE) | (32'h1 << IRQ), 32'hF);
       write_reg(REG_STATUS, 32'h1 << DONE);
       expect_reg(REG_STATUS, 32'h1 << IRQ, 32'hF);
-      if (done !== 1'b0 || irq !== 1'b1) fail($sformatf("done %b and irq %b after clearing DONE alone", done, irq));
+      if (core_mon.done !== 1'b0 || core_mon.irq !== 1'b1)
+        fail($sformatf("done %b and irq %b after clearing DONE alone", core_mon.done, core_mon.irq));
       write_reg(REG_STATUS, 32'h1 << IRQ);
       expect_reg(REG_STATUS, 32'h0, 32'hF);
-      if (irq !== 1'b0) fail("irq still high after clearing IRQ");
+      if (core_mon.irq !== 1'b0) fail("irq still high after clearing IRQ");
 
       // START sits in byte 0 like the W1C bits
       write_reg(REG_ENTRY, halt_at);
@@ -585,12 +586,12 @@
 
     task core_reset_assert(input int offset);
       repeat (offset) core_step();
-      rst_n <= #DRIVE_DELAY 1'b0;
+      drive.rst_n = 1'b0;
       bt_abort = 1'b1;
     endtask
 
     task core_reset_release();
-      rst_n <= #DRIVE_DELAY 1'b1;
+      drive.rst_n = 1'b1;
       core_step();
       released_at = $realtime;
       bt_forget();
@@ -637,7 +638,7 @@
       expect_reg(REG_STATUS, 32'h0, 32'hF);
       expect_reg(REG_ENTRY, 32'h0, 32'h1FF);
       expect_reg(REG_IRQ_EN, 32'h0, 32'h1);
-      if (done !== 1'b0 || irq !== 1'b0) fail("done or irq high after the core reset");
+      if (core_mon.done !== 1'b0 || core_mon.irq !== 1'b0) fail("done or irq high after the core reset");
       irq_enabled = 1'b0;
     endtask
 
@@ -791,7 +792,7 @@
         end
         begin
           repeat ($urandom_range(30, 4)) axi_step();
-          if (done) fail($sformatf("%s ended before rst_n was asserted", name));
+          if (core_mon.done) fail($sformatf("%s ended before rst_n was asserted", name));
           core_reset_assert(offset);
           repeat ($urandom_range(14, 10)) core_step();
           core_reset_release();
@@ -826,9 +827,9 @@
       write_reg(REG_SCRATCH, $urandom | 32'h1);
       write_reg(REG_ENTRY, 32'h1FF);
       repeat (offset) core_step();
-      rst_n <= #DRIVE_DELAY 1'b0;
+      drive.rst_n = 1'b0;
       core_step();
-      rst_n <= #DRIVE_DELAY 1'b1;
+      drive.rst_n = 1'b1;
       mid = core_mon.soc_aclk;
       for (int k = 1; k <= 10; k++) begin
         bit low_expected = k >= 3 + mid && k <= 6 + mid;
@@ -849,15 +850,15 @@
     task axi_reset_assert();
       axi_abort = 1'b1;
       traffic_stop = 1'b1;
-      s_axi_aresetn <= #DRIVE_DELAY 1'b0;
-      s_axi_awvalid <= #DRIVE_DELAY 1'b0;
-      s_axi_wvalid <= #DRIVE_DELAY 1'b0;
-      s_axi_arvalid <= #DRIVE_DELAY 1'b0;
+      drive.s_axi_aresetn = 1'b0;
+      drive.s_axi_awvalid = 1'b0;
+      drive.s_axi_wvalid = 1'b0;
+      drive.s_axi_arvalid = 1'b0;
     endtask
 
     // Valids go up as the tile first samples s_axi_aresetn high, and the first transfer comes three SoC edges later.
     task axi_reset_release();
-      s_axi_aresetn <= #DRIVE_DELAY 1'b1;
+      drive.s_axi_aresetn = 1'b1;
       axi_step();
       axi_abort = 1'b0;
       released_at = $realtime;
@@ -926,7 +927,7 @@
         axi_traffic();
         begin
           repeat ($urandom_range(60, 20)) axi_step();
-          if (done) fail("fir ended before s_axi_aresetn was asserted");
+          if (core_mon.done) fail("fir ended before s_axi_aresetn was asserted");
           axi_reset_assert();
           repeat ($urandom_range(6, 4)) axi_step();
         end
@@ -960,11 +961,11 @@
         end
         begin
           repeat (8) axi_step();
-          if (!s_axi_rvalid) fail("no read response was waiting before s_axi_aresetn");
-          if (done) fail("sad ended before s_axi_aresetn was asserted");
+          if (!axi_mon.s_axi_rvalid) fail("no read response was waiting before s_axi_aresetn");
+          if (core_mon.done) fail("sad ended before s_axi_aresetn was asserted");
           axi_reset_assert();
           axi_step();
-          s_axi_aresetn <= #DRIVE_DELAY 1'b1;
+          drive.s_axi_aresetn = 1'b1;
         end
       join
       repeat (4) axi_step();
