@@ -21,6 +21,30 @@ PNR_RUN = $(PNR) -exit -no_init -threads $(PNR_THREADS)
 # simulation
 SIM_RUN = $(SIM) sim
 
+# gate-level simulation with the kit's cell models
+# The kit models its RVT cells alone, and the other flavours are copies under
+# their own names. The simulator must see every UDP before its first use, so the
+# primitives of the sequential models go into a file of their own, read first.
+SIM_CELLS   := $(BUILD)/sim_cells
+SIM_MODELS  := $(SIM_CELLS)/models.f
+CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+MACRO_MODELS := $(wildcard tb/models/*.sv)
+
+$(SIM_MODELS): $(CELL_MODELS)
+	rm -rf $(SIM_CELLS) && mkdir -p $(SIM_CELLS)
+	for vt in $(VT_TAGS); do \
+	    for model in $(CELL_MODELS); do \
+	        sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e "s/\baltos_/altos_$${vt}_/g" $$model | \
+	        awk -v first=$$(case $$model in *_SEQ_*) echo $(SIM_CELLS)/primitives_$$vt.v;; *) echo /dev/null;; esac) \
+	            '/^primitive/ { inside = 1 } inside { print >> first } !inside { print } /^endprimitive/ { inside = 0 }' \
+	            > $(SIM_CELLS)/$${vt}_$$(basename $$model); \
+	    done; \
+	done
+	printf '%s\n' $(SIM_CELLS)/primitives_*.v > $@
+	for model in $(SIM_CELLS)/[A-Z]*_*.v; do printf -- '-v %s\n' $$model; done >> $@
+
+sim_gates = $(SIM) sim -nospecify --top $(1) -f $(SIM_MODELS) $(MACRO_MODELS) $(2)
+
 # equivalence of a layout netlist with the RTL
 # The reference is the RTL without the scan outputs, which only the layout has.
 # The job holds scan_en at 0, and with the divided clock both clocks are listed
