@@ -1,4 +1,4 @@
-# cgra_tile build: synthesis, floorplan, scan, placement and their checks
+# cgra_tile build: synthesis, floorplan, scan, placement, clock tree, routing, GDS and their checks
 #
 # Each stage writes to $(BUILD)/STAGE and runs again only when the content of one
 # of its inputs changes: a stamp file holds their sums (flow/stamp.py).
@@ -11,10 +11,11 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+BUILD ?= build/cgra_tile
+
 include flow/config.mk
 include tools/tools.mk
 
-BUILD       ?= build/cgra_tile
 DESIGN_JSON ?= design.json
 SDC_FUNC    := constraints/func.sdc
 SDC_SHIFT   := constraints/shift.sdc
@@ -27,7 +28,7 @@ RTL_INCLUDES ?= $(call json_list,inc)
 endif
 export RTL_FILES RTL_INCLUDES SDC_FUNC SDC_SHIFT
 
-.PHONY: all synth floorplan scan gpl place picture gpl-check equiv check-floorplan check-floorplan-bad \
+.PHONY: all synth floorplan scan gpl place cts grt route final gds picture final-picture signoff gpl-check equiv check-floorplan check-floorplan-bad \
         early clean-flow FORCE
 all: place picture
 
@@ -51,7 +52,7 @@ floorplan: $(FLOORPLAN_OUT)
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_OUT) FORCE
 	@$(STAMP) $@ $(SYNTH_OUT) $(SDC_FUNC) flow/floorplan.tcl flow/read_views.tcl flow/read_constraints.tcl flow/macros.py flow/pins.py \
 	    $(PIN_ORDER) flow/pdn.tcl -- "$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(WEST_CHANNEL)" \
-	    "$(KEEPOUT_SIZE) $(KEEPOUT_LAYERS) $(RDP_REGION_WIDTH) $(TAP_CELL) $(TAP_DISTANCE)"
+	    "$(KEEPOUT_SIZE) $(KEEPOUT_LAYERS) $(RDP_REGION_WIDTH) $(REGION_DENSITY) $(TAP_CELL) $(TAP_DISTANCE)"
 
 $(FLOORPLAN_OUT): $(BUILD)/floorplan/inputs.sha256
 	NETLIST=$(SYNTH_OUT) STAGE_DIR=$(BUILD)/floorplan $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/log.txt
@@ -88,6 +89,63 @@ $(BUILD)/place/inputs.sha256: $(GPL_OUT) FORCE
 $(PLACE_OUT): $(BUILD)/place/inputs.sha256
 	STAGE_IN=$(GPL_OUT) STAGE_DIR=$(BUILD)/place $(PNR_RUN) flow/place.tcl 2>&1 | tee $(BUILD)/place/log.txt
 
+# clock tree, with setup and hold repair behind it
+CTS_OUT := $(BUILD)/cts/cts.odb
+cts: $(CTS_OUT)
+
+$(BUILD)/cts/inputs.sha256: $(PLACE_OUT) FORCE
+	@$(STAMP) $@ $(PLACE_OUT) $(SDC_FUNC) $(SDC_SHIFT) flow/cts.tcl flow/repair.tcl flow/read_corners.tcl flow/read_constraints.tcl \
+	    -- "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)" \
+	    "$(CTS_BUFFERS) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(HOLD_MARGIN)"
+
+$(CTS_OUT): $(BUILD)/cts/inputs.sha256
+	STAGE_IN=$(PLACE_OUT) STAGE_DIR=$(BUILD)/cts $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(BUILD)/cts/log.txt
+
+# global route, with repair on its wires
+GRT_OUT := $(BUILD)/grt/grt.odb
+grt: $(GRT_OUT)
+
+$(BUILD)/grt/inputs.sha256: $(CTS_OUT) FORCE
+	@$(STAMP) $@ $(CTS_OUT) $(SDC_FUNC) $(SDC_SHIFT) flow/grt.tcl flow/repair.tcl flow/read_corners.tcl flow/read_constraints.tcl \
+	    -- "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(HOLD_MARGIN) $(SLEW_MARGIN) $(RCX_RULES)"
+
+$(GRT_OUT): $(BUILD)/grt/inputs.sha256
+	STAGE_IN=$(CTS_OUT) STAGE_DIR=$(BUILD)/grt $(PNR_RUN) flow/grt.tcl 2>&1 | tee $(BUILD)/grt/log.txt
+
+# detailed route and row fill
+ROUTE_OUT := $(BUILD)/route/route.odb
+route: $(ROUTE_OUT)
+
+$(BUILD)/route/inputs.sha256: $(GRT_OUT) FORCE
+	@$(STAMP) $@ $(GRT_OUT) $(SDC_FUNC) flow/route.tcl flow/read_corners.tcl flow/read_constraints.tcl \
+	    -- "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_TIME_LIMIT) $(FILL_CELLS) $(HOLD_MARGIN) $(SLEW_MARGIN) $(RCX_RULES)"
+
+$(ROUTE_OUT): $(BUILD)/route/inputs.sha256
+	STAGE_IN=$(GRT_OUT) STAGE_DIR=$(BUILD)/route $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/route/log.txt
+
+# final views and timing on extracted wires
+FINAL_OUT := $(BUILD)/final/$(DESIGN_TOP).def
+final: $(FINAL_OUT)
+
+$(BUILD)/final/inputs.sha256: $(ROUTE_OUT) FORCE
+	@$(STAMP) $@ $(ROUTE_OUT) $(SDC_FUNC) flow/final.tcl flow/read_corners.tcl flow/read_constraints.tcl -- "$(RCX_RULES)"
+
+$(FINAL_OUT): $(BUILD)/final/inputs.sha256
+	STAGE_IN=$(ROUTE_OUT) STAGE_DIR=$(BUILD)/final $(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/final/log.txt
+
+# GDS, merged from the DEF and the cells' layouts
+# The .lyt names its LEF files relative to the DEF's folder, so both are given by
+# their real paths. The SRAMs have no layout and stay empty.
+GDS := $(BUILD)/final/$(DESIGN_TOP).gds
+gds: $(GDS)
+
+$(GDS): $(FINAL_OUT)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) --output $(BUILD)/final/stream.lyt \
+	    --lef-files $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) --reference-dir $(realpath $(BUILD)/final)
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_TOP) -rd in_def=$(realpath $(FINAL_OUT)) \
+	    -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(abspath $@) -rd tech_file=$(BUILD)/final/stream.lyt \
+	    -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/final/stream.log
+
 # layout picture
 PICTURE := $(BUILD)/place/cgra_tile.png
 picture: $(PICTURE)
@@ -96,8 +154,16 @@ $(BUILD)/picture.sha256: $(PLACE_OUT) FORCE
 	@$(STAMP) $@ $(BUILD)/place/place.def flow/picture.tcl
 
 $(PICTURE): $(BUILD)/picture.sha256
-	PICTURE_DEF=$(BUILD)/place/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(BUILD)/place/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+# A coarser picture of the routed layout stays under 300 KB for runs/.
+FINAL_PICTURE := $(BUILD)/final/$(DESIGN_TOP).png
+final-picture: $(FINAL_PICTURE)
+
+$(FINAL_PICTURE): $(FINAL_OUT) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_OUT) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
 
 # floorplan targets of the placed design
 check-floorplan: $(PLACE_OUT)
@@ -112,6 +178,78 @@ check-floorplan-bad:
 # endpoint or a missing supply, and the floorplan check on its layout
 gpl-check: $(GPL_OUT) check-floorplan-bad
 	python3 scripts/check_floorplan.py $(BUILD)/gpl/gpl.def
+
+# own checks of the final layout
+# Those that sign-off does not make: the floorplan rules on the routed layout,
+# clock skew and insertion delay, a shift through every scan chain and a
+# four-state reset. Each has a small bad input that it must refuse.
+CHECK_DIR := $(BUILD)/checks
+FINAL_DB  := $(BUILD)/final/$(DESIGN_TOP).odb
+FINAL_V   := $(BUILD)/final/$(DESIGN_TOP).v
+OWN_CHECKS := check-layout check-clock-tree check-scan check-reset
+BAD_CHECKS := check-floorplan-bad check-layout-bad check-clock-tree-bad check-scan-bad check-reset-bad
+.PHONY: own-checks bad-checks $(OWN_CHECKS) $(BAD_CHECKS)
+own-checks: $(OWN_CHECKS)
+bad-checks: $(BAD_CHECKS)
+
+check-layout: $(FINAL_OUT)
+	python3 scripts/check_floorplan.py $(FINAL_OUT)
+
+# The check must refuse a signal wire in the keep-out and one on M8, an SLVT
+# share over the ceiling and two north pins in each other's places.
+check-layout-bad:
+	@mkdir -p $(CHECK_DIR)
+	! python3 scripts/check_floorplan.py tests/cases/layout_bad.def > $(CHECK_DIR)/layout_bad.txt
+	grep -q "on M3 in the keep-out" $(CHECK_DIR)/layout_bad.txt
+	grep -q "signal wires on M8" $(CHECK_DIR)/layout_bad.txt
+	grep -q "SLVT share" $(CHECK_DIR)/layout_bad.txt
+	grep -q "out of order" $(CHECK_DIR)/layout_bad.txt
+
+check-clock-tree: $(FINAL_OUT)
+	@mkdir -p $(CHECK_DIR)
+	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD)/final/$(DESIGN_TOP).spef CHECK_OUT=$(CHECK_DIR)/clock_latency.tsv \
+	    $(PNR_RUN) scripts/clock_tree.tcl > $(CHECK_DIR)/clock_tree.log 2>&1
+	python3 scripts/check_clock_tree.py $(CHECK_DIR)/clock_latency.tsv --skew $(CLOCK_SKEW_TARGET) \
+	    --insertion $(CLOCK_INSERTION_TARGETS)
+
+check-clock-tree-bad:
+	! python3 scripts/check_clock_tree.py tests/cases/clock_tree_bad.tsv --skew $(CLOCK_SKEW_TARGET) \
+	    --insertion $(CLOCK_INSERTION_TARGETS)
+
+# The chain lengths come from the stitching step. A chain that lost or gained a
+# flop since then fails, as a cut one does.
+check-scan: $(FINAL_OUT) $(SIM_MODELS)
+	@mkdir -p $(CHECK_DIR)
+	awk '{ print NF }' $(BUILD)/gpl/chains.txt > $(CHECK_DIR)/chain_lengths.txt
+	$(call sim_gates,scan_shift_tb,$(FINAL_V) scripts/scan_shift_tb.sv +lengths=$(CHECK_DIR)/chain_lengths.txt) \
+	    2>&1 | tee $(CHECK_DIR)/scan.log
+
+check-scan-bad: $(FINAL_OUT) $(SIM_MODELS)
+	@mkdir -p $(CHECK_DIR)
+	awk '{ print NF }' $(BUILD)/gpl/chains.txt > $(CHECK_DIR)/chain_lengths.txt
+	python3 scripts/cut_scan.py $(FINAL_V) tests/cases/scan_cut.txt $(CHECK_DIR)/scan_cut.v
+	! $(call sim_gates,scan_shift_tb,$(CHECK_DIR)/scan_cut.v scripts/scan_shift_tb.sv \
+	    +lengths=$(CHECK_DIR)/chain_lengths.txt) > $(CHECK_DIR)/scan_bad.log 2>&1
+
+check-reset: $(FINAL_OUT) $(SIM_MODELS)
+	@mkdir -p $(CHECK_DIR)
+	$(call sim_gates,reset_x_tb,$(FINAL_V) scripts/reset_x_tb.sv) 2>&1 | tee $(CHECK_DIR)/reset.log
+
+# Without a reset the outputs must stay unknown, and the test must say so.
+check-reset-bad: $(FINAL_OUT) $(SIM_MODELS)
+	@mkdir -p $(CHECK_DIR)
+	! $(call sim_gates,reset_x_tb,$(FINAL_V) scripts/reset_x_tb.sv $(shell cat tests/cases/reset_skipped.args)) \
+	    > $(CHECK_DIR)/reset_bad.log 2>&1
+
+# whole sign-off
+# Sign-off and every own check run, whatever fails first, and the target fails
+# if any of them did.
+SIGNOFF_CORES ?= 4
+signoff: $(GDS)
+	status=0; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
 
 # equivalence of the last netlist of gpl-check with the RTL
 EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv

@@ -1,4 +1,4 @@
-# Floorplan: outline, macros, keep-out, pins, read-channel region, taps and grid
+# Floorplan: outline, macros, keep-out, read-channel region, taps, grid and pins
 
 source flow/read_views.tcl
 read_verilog $::env(NETLIST)
@@ -77,10 +77,6 @@ foreach row [$block getRows] {
 # rows beside macros
 cut_rows -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
-# pins
-exec python3 flow/pins.py $::env(PIN_ORDER) --die $width $height --keepout $::env(KEEPOUT_SIZE) > $out/pins.tcl 2>@stderr
-source $out/pins.tcl
-
 # read-channel region
 # The read port's registers sit where the revised pins will be, along the south
 # half of the east edge, so that the later pin move touches no flop or clock net.
@@ -102,12 +98,83 @@ if {$members == 0} {
 }
 puts "read-channel region: $members registers"
 
+# unit regions
+# The placer closes a region to every cell outside its group, so each region is
+# sized to its members at REGION_DENSITY and no larger. Registers and clock gates
+# keep their names through synthesis, so they are the members, and the unnamed
+# logic between them follows by its wires.
+proc named_cells {block prefix} {
+    set cells [lmap inst [$block getInsts] { expr {[string first $prefix [$inst getName]] == 0 ? $inst : [continue]} }]
+    if {[llength $cells] == 0} {
+        error "no cells start with $prefix"
+    }
+    return $cells
+}
+
+# Flops count as the scan twins that replace them after the floorplan.
+proc region_area {cells dbu} {
+    set area 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        if {[regexp {^DFF([HL])QNx([0-9]+)_ASAP7_75t_([A-Z]+)$} [$master getName] -> edge drive vt]} {
+            set master [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+        }
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    expr {$area / $::env(REGION_DENSITY) * $dbu * $dbu}
+}
+
+proc add_region {block name box cells} {
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value)} }]
+    set group [odb::dbGroup_create $region ${name}_group]
+    foreach inst $cells {
+        $group addInst $inst
+    }
+    puts "$name: [llength $cells] cells in ([join [lmap value $box { format %.1f [expr {$value / 1000.0}] }] {, }]) um"
+}
+
+# An array unit's context macro drives its operand selects with no register in
+# between, so the unit's registers stand in a strip along the macro's pin edge.
+set columns 4
+for {set row 1} {[$block findInst "g_row\\\[$row\\\].g_col\\\[0\\\].u_ctx.u_ram"] ne "NULL"} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set macro [[$block findInst "g_row\\\[$row\\\].g_col\\\[$column\\\].u_ctx.u_ram"] getBBox]
+        set cells [named_cells $block "g_row\\\[$row\\\].g_col\\\[$column\\\].u_fu."]
+        set bottom [expr {[$macro yMin] - $halo}]
+        set top [expr {[$macro yMax] + $halo}]
+        set west [expr {[$macro xMax] + $halo}]
+        add_region $block unit_${row}_$column \
+            [list $west $bottom [expr {$west + [region_area $cells $dbu] / ($top - $bottom)}] $top] $cells
+    }
+}
+
 # taps
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
 # power grid
 source flow/pdn.tcl
+
+# pins
+# They are placed after the grid, so that none lands on a track beside a strap of
+# its own layer, where the router cannot keep the spacing.
+set strap_list [open $out/straps.tsv w]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                puts $strap_list [join [list [[$box getTechLayer] getName] [expr {double([$box xMin]) / $dbu}] \
+                    [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]] "\t"]
+            }
+        }
+    }
+}
+close $strap_list
+exec python3 flow/pins.py $::env(PIN_ORDER) --die $width $height --keepout $::env(KEEPOUT_SIZE) \
+    --straps $out/straps.tsv > $out/pins.tcl 2>@stderr
+source $out/pins.tcl
 
 write_db $out/floorplan.odb
 write_def $out/floorplan.def

@@ -70,20 +70,22 @@ def main():
         return macros[name][2]
 
     # north tier
-    # The instruction pair stands back to back at the north-west corner, and the
-    # banks follow in back-to-back pairs, so every pin edge faces a logic channel.
+    # The instruction pair and the first two banks stand back to back, so that
+    # their pin edges face the channels beside them. The last two banks both
+    # face west, because the keep-out beside the last one takes no wires on M4.
     north_y = y1 - halo
     west = x0 + args.west_channel
-    north = [(imem[0], "R0"), (imem[1], "MY"), (banks[0], "R0"), (banks[1], "MY"), (banks[2], "R0"), (banks[3], "MY")]
-    total = sum(width(name) for name, _ in north) + 3 * 2 * halo
+    north = [(imem[0], "R0"), (imem[1], "MY"), (banks[0], "R0"), (banks[1], "MY"), (banks[2], "R0"), (banks[3], "R0")]
+    gaps = ["pair", "channel", "pair", "channel", "channel", None]
+    total = sum(width(name) for name, _ in north) + gaps.count("pair") * 2 * halo
     east = x1 - args.keepout
-    channel = (east - west - total) / 2
+    channel = (east - west - total) / gaps.count("channel")
     if channel < 2 * halo + 2:
         sys.exit(f"macros.py: the north tier leaves channels of {channel:.2f} um in {x1 - x0:.1f} um")
     x = west
-    for index, (name, orient) in enumerate(north):
+    for (name, orient), gap in zip(north, gaps):
         place(name, x, north_y - height(name), orient)
-        x += width(name) + (2 * halo if index % 2 == 0 else channel)
+        x += width(name) + (2 * halo if gap == "pair" else channel)
     bank_floor = north_y - height(banks[0]) - halo
 
     # array tiers

@@ -6,5 +6,5 @@ foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/*  false} $::env(PICTURE_PNG)

@@ -16,6 +16,7 @@ EDGE_LAYERS = {
 PIN_WIDTH = 0.024
 PIN_DEPTH = 0.096
 CORNER_SPACE = 4.0
+STRAP_CLEARANCE = 0.072
 
 
 def expand(port):
@@ -42,13 +43,42 @@ def on_track(value, offset, pitch):
     return offset + round((value - offset) / pitch) * pitch
 
 
+def read_straps(path):
+    straps = {}
+    with open(path) as handle:
+        for layer, *box in csv.reader(handle, delimiter="\t"):
+            straps.setdefault(layer, []).append(tuple(float(value) for value in box))
+    return straps
+
+
+def clear_track(along, edge, layer, pitch, straps, die):
+    """The nearest track to along whose pin keeps its distance from every strap of its layer."""
+    width, height = die
+    for step in sorted(range(-8, 9), key=abs):
+        position = along + step * pitch
+        low, high = position - PIN_WIDTH / 2 - STRAP_CLEARANCE, position + PIN_WIDTH / 2 + STRAP_CLEARANCE
+        if edge in ("north", "south"):
+            depth = (height - PIN_DEPTH, height) if edge == "north" else (0.0, PIN_DEPTH)
+            hits = [box for box in straps.get(layer, [])
+                    if box[0] < high and box[2] > low and box[1] < depth[1] and box[3] > depth[0]]
+        else:
+            depth = (0.0, PIN_DEPTH) if edge == "west" else (width - PIN_DEPTH, width)
+            hits = [box for box in straps.get(layer, [])
+                    if box[1] < high and box[3] > low and box[0] < depth[1] and box[2] > depth[0]]
+        if not hits:
+            return position
+    sys.exit(f"pins.py: no free {layer} track near {along:.3f} on the {edge} edge")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("pin_order")
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--keepout", type=float, required=True)
+    parser.add_argument("--straps", required=True, help="supply wires: layer and box in um, one a line")
     args = parser.parse_args()
     width, height = args.die
+    straps = read_straps(args.straps)
 
     # span of each edge, in the listed direction
     # North pins stop short of the keep-out, whose M1 to M5 obstruction they would cross.
@@ -66,7 +96,8 @@ def main():
         if abs(step) < 2 * pitch:
             sys.exit(f"pins.py: {len(pins)} pins do not fit the {edge} edge")
         for index, pin in enumerate(pins):
-            along = on_track(start + (index + 0.5) * step, offset, pitch)
+            along = clear_track(on_track(start + (index + 0.5) * step, offset, pitch), edge, layer, pitch, straps,
+                                args.die)
             if edge == "north":
                 location, size = (along, height - PIN_DEPTH / 2), (PIN_WIDTH, PIN_DEPTH)
             elif edge == "south":

@@ -10,6 +10,11 @@ set out $::env(STAGE_DIR)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# port buffers
+# The last flop of a chain drives its scan output and functional logic from one
+# net, so every output gets a buffer of its own.
+buffer_ports -outputs
+
 # electrical repair
 # scan_en is held by case analysis in both modes, which repair_design would pass
 # over, so its ports are buffered on purpose to give it a tree.

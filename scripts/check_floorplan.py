@@ -10,9 +10,12 @@ from pathlib import Path
 
 ALLOWED_MACRO_ORIENTS = {"N", "S", "FN", "FS"}
 SIGNAL_LAYERS = [f"M{index}" for index in range(1, 8)]
+SIGNAL_CUTS = [f"V{index}" for index in range(0, 7)]
 SETTINGS = ["DIE_WIDTH", "DIE_HEIGHT", "CORE_MARGIN", "MACRO_HALO", "KEEPOUT_SIZE", "KEEPOUT_LAYERS",
-            "TARGET_UTILIZATION", "UTILIZATION_CEILING", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
-            "PIN_ORDER", "PLATFORM_DIR", "SC_LEFS", "MACRO_LEFS"]
+            "TARGET_UTILIZATION", "UTILIZATION_CEILING", "SLVT_CEILING", "MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER",
+            "PIN_ORDER", "PLATFORM_DIR", "TECH_LEF", "SC_LEFS", "MACRO_LEFS"]
+PHYSICAL_CELLS = ("FILLER", "DECAP", "TAPCELL")
+SLVT_SUFFIX = "_SL"
 
 
 def read_settings(path):
@@ -66,6 +69,57 @@ def read_lef(paths):
     return cells, site_width, site_height
 
 
+def read_tech_vias(path):
+    """Layers of each fixed via of the technology LEF."""
+    vias, name = {}, None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2 and words[0] == "VIA":
+            name = words[1]
+            vias[name] = set()
+        elif name and words[:1] == ["LAYER"]:
+            vias[name].add(words[1])
+        elif name and words == ["END", name]:
+            name = None
+    return vias
+
+
+def segment_shapes(section, segment, vias, scale):
+    """Boxes of one routed segment (a layer and its points, patches and vias) as (layer, box) in um."""
+    tokens = re.findall(r"[()]|[^\s()]+", segment)
+    layer, index, width = tokens[0], 1, 0.0
+    if section == "SPECIALNETS" and len(tokens) > 1 and tokens[1].isdigit():
+        width, index = int(tokens[1]) * scale, 2
+    shapes, point, virtual = [], None, False
+    while index < len(tokens):
+        token = tokens[index]
+        if token == "(":
+            end = tokens.index(")", index)
+            x, y = tokens[index + 1:index + 3]
+            last = point
+            point = (last[0] if x == "*" else int(x) * scale, last[1] if y == "*" else int(y) * scale)
+            if last is not None and not virtual:
+                half = width / 2
+                shapes.append((layer, (min(last[0], point[0]) - half, min(last[1], point[1]) - half,
+                                       max(last[0], point[0]) + half, max(last[1], point[1]) + half)))
+            virtual = False
+            index = end
+        elif token == "VIRTUAL":
+            virtual = True
+        elif token == "RECT" and point is not None:
+            left, bottom, right, top = (int(value) * scale for value in tokens[index + 2:index + 6])
+            shapes.append((layer, (point[0] + left, point[1] + bottom, point[0] + right, point[1] + top)))
+            index += 6
+        elif token in ("SHAPE", "STYLE", "MASK", "TAPERRULE"):
+            index += 1
+        elif token in vias and point is not None:
+            shapes += [(via_layer, (*point, *point)) for via_layer in vias[token]]
+        index += 1
+    if point is not None and not shapes:
+        shapes.append((layer, (*point, *point)))
+    return shapes
+
+
 def statements(text, section):
     match = re.search(rf"^{section}\s+\d+\s*;(.*?)^END {section}", text, re.S | re.M)
     if not match:
@@ -73,7 +127,7 @@ def statements(text, section):
     return [" ".join(part.split()) for part in match[1].split(";") if part.strip().startswith("-")]
 
 
-def read_def(path):
+def read_def(path, tech_vias):
     text = Path(path).read_text()
     design = {"units": int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])}
     scale = 1.0 / design["units"]
@@ -102,7 +156,7 @@ def read_def(path):
         location = (int(placed[2]) * scale, int(placed[3]) * scale) if placed else None
         design["pins"].append((words[1], layer[1] if layer else None, location))
 
-    vias = {}
+    vias = dict(tech_vias)
     for statement in statements(text, "VIAS"):
         words = statement.split()
         layers = re.search(r"\+ LAYERS (\S+) \S+ (\S+)", statement)
@@ -112,21 +166,10 @@ def read_def(path):
     design["shapes"] = []
     for section in ("SPECIALNETS", "NETS"):
         for statement in statements(text, section):
-            for segment in re.split(r"\+ ROUTED|NEW", statement)[1:]:
-                words = segment.split()
-                layer = words[0]
-                width = int(words[1]) * scale if section == "SPECIALNETS" and words[1].isdigit() else 0.0
-                points = [(int(x) * scale, int(y) * scale)
-                          for x, y in re.findall(r"\( (-?\d+) (-?\d+)(?: -?\d+)? \)", segment)]
-                via = re.search(r"\)\s+(\w+)\s*$", segment.replace(" ;", ""))
-                if len(points) >= 2:
-                    (x0, y0), (x1, y1) = points[0], points[1]
-                    half = width / 2
-                    design["shapes"].append((section, layer, (min(x0, x1) - half, min(y0, y1) - half,
-                                                              max(x0, x1) + half, max(y0, y1) + half)))
-                elif points and via and via[1] in vias:
-                    for via_layer in vias[via[1]]:
-                        design["shapes"].append((section, via_layer, (*points[0], *points[0])))
+            for segment in re.split(r"\+ ROUTED|\+ FIXED|\+ COVER|\bNEW\b", statement)[1:]:
+                segment = segment.split(" + ")[0] if section == "NETS" else segment
+                for layer, box in segment_shapes(section, segment.replace(" ;", ""), vias, scale):
+                    design["shapes"].append((section, layer, box))
     return design
 
 
@@ -181,7 +224,7 @@ def main():
     settings = read_settings(args.settings)
     lefs = settings["SC_LEFS"].split() + settings["MACRO_LEFS"].split()
     cells, site_width, site_height = read_lef(lefs)
-    design = read_def(args.def_file)
+    design = read_def(args.def_file, read_tech_vias(settings["TECH_LEF"]))
     misses = []
 
     def miss(text):
@@ -267,6 +310,17 @@ def main():
     if utilization > ceiling:
         miss(f"utilization {utilization:.1f}% is over the ceiling of {ceiling:.0f}%")
 
+    # threshold voltage
+    # Every standard cell counts but fill, decap and taps.
+    logic_cells = [master for _, master, _ in design["components"]
+                   if master in cells and cells[master]["class"] != "BLOCK" and not master.startswith(PHYSICAL_CELLS)]
+    slvt = sum(1 for master in logic_cells if master.endswith(SLVT_SUFFIX))
+    share = 100.0 * slvt / len(logic_cells) if logic_cells else 0.0
+    slvt_ceiling = float(settings["SLVT_CEILING"])
+    print(f"SLVT  {share:.1f}% of {len(logic_cells)} cells ({slvt}), ceiling {slvt_ceiling:.0f}%")
+    if share > slvt_ceiling:
+        miss(f"SLVT share {share:.1f}% is over the ceiling of {slvt_ceiling:.0f}%")
+
     # pins
     pin_order = Path(settings["PIN_ORDER"])
     wanted = {}
@@ -274,12 +328,13 @@ def main():
         for row in csv.DictReader(line for line in handle if not line.startswith("#")):
             for pin in expand(row["port"]):
                 wanted[pin] = row["edge"]
-    sides = {}
+    sides, places = {}, {}
     for name, layer, location in design["pins"]:
         if location is None:
             miss(f"pin {name} is not placed")
             continue
         x, y = location
+        places[name] = location
         distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
         side = min(distances, key=distances.get)
         sides[name] = side
@@ -295,12 +350,24 @@ def main():
     counts = {side: sum(1 for value in sides.values() if value == side) for side in ("north", "west", "south", "east")}
     print("pins  " + ", ".join(f"{side} {count}" for side, count in counts.items()))
 
+    # pin order
+    # North and south pins run west to east, west and east pins north to south.
+    along = {"north": lambda place: place[0], "south": lambda place: place[0],
+             "west": lambda place: -place[1], "east": lambda place: -place[1]}
+    for side, key in along.items():
+        listed = [pin for pin, edge in wanted.items() if edge == side and sides.get(pin) == side]
+        placed = sorted(listed, key=lambda pin: key(places[pin]))
+        wrong = [(first, second) for first, second in zip(listed, placed) if first != second]
+        if wrong:
+            miss(f"{len(wrong)} pins on the {side} edge are out of order, first {wrong[0][1]} where the order has {wrong[0][0]}")
+
     # routing layers
     low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
     print(f"signal layers {low} to {high}")
     if low not in SIGNAL_LAYERS or high != SIGNAL_LAYERS[-1]:
         miss(f"signal layers {low} to {high}, the floorplan allows M1 to M7 with M7 on top")
-    stray = {layer for section, layer, _ in design["shapes"] if section == "NETS" and layer not in SIGNAL_LAYERS}
+    stray = {layer for section, layer, _ in design["shapes"]
+             if section == "NETS" and layer not in SIGNAL_LAYERS + SIGNAL_CUTS}
     if stray:
         miss(f"signal wires on {' '.join(sorted(stray))}")
 
