@@ -78,6 +78,23 @@ def build(array_rows=2):
     store((27, value(bank0[5])), (28, value(bank0[7])), (14, value(bank0[7])), (15, value(bank1[3])))
     store((20, value(bank1[0])), (21, value(bank1[1])), (23, value(bank0[6])), (16, value(bank0[5])))
 
+    # Three loads of slot 0 in flight when the third meets three more loads of its bank,
+    # a three-cycle stall. The bundle behind them would write in the loads' W cycle in
+    # every slot, so it is held once and reads r5 and r6 after the hold.
+    bank3 = [word for word in range(DATA, DATA + 0x40) if bank(word) == 3]
+    program(movi(4, 0x4), movi(5, 0x5), movi(6, 0x6), movi(7, 0x7))
+    program(movi(8, 0x8), movi(9, 0x9))
+    program()
+    program(lw(4, 0, bank3[0]))
+    program(lw(5, 0, bank1[4]))
+    program(lw(6, 0, bank0[8]), lw(7, 0, bank0[9]), lw(8, 0, bank0[10]), lw(9, 0, bank0[11]))
+    program(0, 0, 0, copy(19, 4))
+    program(0, copy(22, 4), 0, copy(24, 5))
+    program(0, copy(29, 5), 0, copy(30, 6))
+    store((19, 0x4), (22, value(bank3[0])), (24, 0x5), (29, value(bank1[4])))
+    store((30, value(bank0[8])), (4, value(bank3[0])), (5, value(bank1[4])), (6, value(bank0[8])))
+    store((7, value(bank0[9])), (8, value(bank0[10])), (9, value(bank0[11])))
+
     program(halt())
     program()
     program()

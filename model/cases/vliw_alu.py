@@ -44,7 +44,7 @@ def lane_result(func, x, y, bits, amount):
         12: lambda: x if x < y else y,
         13: lambda: x if x > y else y,
         14: lambda: sx - sy if sx > sy else sy - sx,
-        15: lambda: sy if sx > sy else (-sy - 1 if sx < -sy - 1 else sx),
+        15: lambda: min(max(sx, -sy - 1), sy),
     }
     return table[func]() % size
 
