@@ -11,6 +11,7 @@
   string case_name;
   beat_t case_load[$];
   beat_t case_check[$];
+  beat_t case_late[$];
   logic [31:0] case_info [0:5];
 
   longint unsigned case_started_at = 0;
@@ -56,6 +57,14 @@
       case_name = name;
       read_beats({folder, "/load.mem"}, case_load);
       read_beats({folder, "/check.mem"}, case_check);
+
+      // late beats are optional
+      case_late.delete();
+      fd = $fopen({folder, "/late.mem"}, "r");
+      if (fd != 0) begin
+        $fclose(fd);
+        read_beats({folder, "/late.mem"}, case_late);
+      end
 
       fd = $fopen({folder, "/info.mem"}, "r");
       if (fd == 0) begin

@@ -59,9 +59,14 @@
       return {6'h12, 5'd0, 5'(ra), 16'(target)};
     endfunction
 
-    task load_bundle(input int address, input logic [31:0] slot0, input logic [31:0] slot1 = OP_NOP);
+    function logic [31:0] op_lw(int rd, int ra, int imm);
+      return {6'h04, 5'(rd), 5'(ra), 16'(imm)};
+    endfunction
+
+    task load_bundle(input int address, input logic [31:0] slot0, input logic [31:0] slot1 = OP_NOP,
+                     input logic [31:0] slot2 = OP_NOP, input logic [31:0] slot3 = OP_NOP);
       bt_write_ok(16'h1000 + 16'(2 * address), {slot1, slot0});
-      bt_write_ok(16'h1001 + 16'(2 * address), {OP_NOP, OP_NOP});
+      bt_write_ok(16'h1001 + 16'(2 * address), {slot3, slot2});
     endtask
 
     // r1 counts down from count, four cycles a pass
@@ -123,6 +128,8 @@
     task run_vliw();
       random_traffic_modes();
       run_case("vliw_alu");
+      run_case("vliw_slots");
+      run_case("vliw_ports");
 
       write_reg(REG_IRQ_EN, 32'h1);
       irq_enabled = 1'b1;
@@ -138,6 +145,8 @@
     task run_array();
       random_traffic_modes();
       run_case("array_ops");
+      run_case("array_units");
+      run_case("array_funcs");
     endtask
 
     // block-transfer traffic while fir runs
@@ -249,6 +258,53 @@
       bt_outstanding_limit(spare);
       bt_map_edges();
       bt_bundle_staging(bundle, bundle - 1);
+      bt_late_words();
+    endtask
+
+    // Reads of the first step's context words wait behind a held response channel while the array loops over
+    // another entry, which no waiting read may disturb. Six requests are more than the port takes at once.
+    task bt_held_context_reads();
+      logic [15:0] addrs[$];
+      logic [63:0] expected[$];
+
+      foreach (case_load[i])
+        if (case_load[i].addr[15:8] inside {[8'h20 : 8'h25]} && case_load[i].addr[7:0] == 8'h00) begin
+          addrs.push_back(case_load[i].addr);
+          expected.push_back(case_load[i].data);
+        end
+      if (addrs.size() != 6) fail($sformatf("case bt_late has %0d first-step context words, not 6", addrs.size()));
+      bt_rsp_mode = READY_LOW;
+      fork
+        bt_expect_all(addrs, expected, "first-step context word");
+        begin
+          repeat (60) core_step();
+          bt_rsp_mode = READY_ALWAYS;
+        end
+      join
+    endtask
+
+    // Context words and a bundle written while the array loops are used from their next read on, which comes
+    // after the loop. The load image holds other words there.
+    task bt_late_words();
+      logic [31:0] status;
+
+      case_read("bt_late");
+      if (case_late.size() == 0) fail("case bt_late has no late beats");
+      case_send();
+      axi_sync();
+      case_start();
+      wait_array_mode();
+      foreach (case_late[i]) bt_write_ok(case_late[i].addr, case_late[i].data);
+      axi_sync();
+      read_reg(REG_STATUS, status);
+      if (!status[ARRAY]) fail("the array had left its loop before the late beats were written");
+      bt_held_context_reads();
+      wait_done(case_info[5], "case bt_late");
+      case_counters();
+      case_compare_unstalled();
+      case_check_memory();
+      axi_sync();
+      case_clear();
     endtask
 
     // With the response held back, the request ready must fall once four reads are outstanding and the
@@ -424,6 +480,7 @@
       expect_reg(REG_SCRATCH | 12'h2, scratch_model);
 
       axi_status_and_start();
+      status_set_and_clear();
       axi_counters_hold(counters);
       axi_backpressure();
       axi_write_read_order();
@@ -485,6 +542,84 @@
       expect_reg(REG_ENTRY, halt_at, 32'h1FF);
       expect_reg(REG_CTRL, 32'h0);
       clear_status();
+    endtask
+
+    // START with AW and W taken at one SoC edge, which is returned in clk_count's units
+    task timed_start(input int entry, output longint unsigned taken);
+      logic [1:0] resp;
+      bit aw_ok;
+      bit w_ok;
+      bit b_ok;
+
+      write_reg(REG_ENTRY, entry);
+      case_started_at = clk_count;
+      fork
+        axi_aw(REG_CTRL, aw_ok);
+        axi_w(32'h1, 4'hF, w_ok);
+      join
+      taken = clk_count;
+      if (aw_taken_at != w_taken_at) fail("AW and W of START were taken at different edges");
+      axi_b(resp, b_ok);
+      if (resp !== OKAY) fail($sformatf("START answered %b", resp));
+    endtask
+
+    // HALT sets DONE and IRQ in the cycle in which a W1C write of both is performed, and both stay set. A write
+    // taken at SoC edge A is performed in the cycle that ends at edge A + 1. The cycle of the set is measured
+    // from START first, with one NOP less if needed to end it one cycle after a SoC edge; then the write is
+    // taken one SoC period early, in the same cycle and one period late.
+    task status_set_and_clear();
+      int entry = $urandom_range(300, 200);
+      int first = entry;
+      longint unsigned started;
+      longint unsigned latency;
+
+      axi_b_mode = READY_ALWAYS;
+      axi_r_mode = READY_ALWAYS;
+      for (int i = 0; i < 12; i++) load_bundle(entry + i, i < 11 ? OP_NOP : OP_HALT);
+      axi_sync();
+      write_reg(REG_IRQ_EN, 32'h1);
+      irq_enabled = 1'b1;
+      for (int nop = 0; nop < 2 && (nop == 0 || latency % 2 == 0); nop++) begin
+        first = entry + nop;
+        timed_start(first, started);
+        wait_done(200, "NOP and HALT program");
+        latency = done_rose_at - started;
+        clear_status();
+      end
+      if (latency % 2 == 0) fail($sformatf("HALT sets DONE %0d cycles after START with either NOP count", latency));
+
+      for (int shift = -2; shift <= 2; shift += 2) begin
+        longint target;
+        logic [1:0] resp;
+        logic [31:0] status;
+        bit aw_ok;
+        bit w_ok;
+        bit b_ok;
+        bit kept = shift <= 0;
+
+        timed_start(first, started);
+        target = longint'(started + latency) - 1 + shift;
+        while (longint'(clk_count) + 2 < target) axi_step();
+        if (longint'(clk_count) + 2 != target)
+          fail($sformatf("the W1C write cannot be taken at edge %0d (now %0d)", target, clk_count));
+        fork
+          axi_aw(REG_STATUS, aw_ok);
+          axi_w((32'h1 << DONE) | (32'h1 << IRQ), 4'hF, w_ok);
+        join
+        if (longint'(clk_count) != target)
+          fail($sformatf("the W1C write was taken at edge %0d, not %0d", clk_count, target));
+        axi_b(resp, b_ok);
+        if (resp !== OKAY) fail($sformatf("W1C of STATUS answered %b", resp));
+        if (done_rose_at - started != latency)
+          fail($sformatf("HALT set DONE %0d cycles after START, %0d before", done_rose_at - started, latency));
+        read_reg(REG_STATUS, status);
+        if (status[DONE] !== kept || status[IRQ] !== kept || core_mon.done !== kept || core_mon.irq !== kept)
+          fail($sformatf("W1C %0d cycles after HALT's set left STATUS 0x%08h, done %b, irq %b", shift, status,
+                         core_mon.done, core_mon.irq));
+        clear_status();
+      end
+      write_reg(REG_IRQ_EN, 32'h0);
+      irq_enabled = 1'b0;
     endtask
 
     // CYCLES, OPS and STALLS belong to the last ARR, so programs without one leave them alone.
@@ -661,9 +796,35 @@
       owed_writes_across_reset(1 - phase, spare[1]);
       for (int offset = 0; offset < 2; offset++) reset_during_kernel("fir", offset ^ phase);
       for (int offset = 0; offset < 2; offset++) pulse_core_reset(offset ^ phase);
+      for (int delay = 20; delay < 24; delay++) begin
+        reset_during_loads(delay);
+        run_case("stallq");
+      end
 
       random_traffic_modes();
       run_case("fir");
+    endtask
+
+    // rst_n in a loop whose loads in slots 0 to 2 share a bank while slot 3 reads another, so that words wait in
+    // the return queues across stalls; the queues must come out of reset empty. Consecutive delays put rst_n at
+    // different points of the loop.
+    task reset_during_loads(input int delay);
+      int entry = $urandom_range(500, 400);
+
+      load_bundle(entry, op_movi(0, 0), op_movi(1, 1));
+      for (int i = 1; i <= 2; i++)
+        load_bundle(entry + i, op_lw(2, 0, 'h100), op_lw(3, 0, 'h101), op_lw(4, 0, 'h108), op_lw(5, 0, 'h102));
+      load_bundle(entry + 3, op_bnz(1, entry + 1));
+      axi_sync();
+      start_program(entry);
+      repeat (delay) core_step();
+      if (core_mon.done) fail("the load loop halted");
+      core_reset_assert(0);
+      repeat (12) core_step();
+      core_reset_release();
+      wait_readies("rst_n during the load loop");
+      axi_sync();
+      expect_core_reset_values();
     endtask
 
     // With R held back when rst_n falls, the read already performed is answered normally and the two waiting in
