@@ -221,3 +221,16 @@ AXI4-Lite details
   entry, or one entry while the ready is low now.
 - Block-transfer reads of an unmapped address return 0, and reads of the instruction
   memory return its contents (never the staging register).
+
+Pin order
+---------
+
+``flow/pins.csv`` is the pin order for the top and the floorplan's only source of
+pin places. The block-transfer port takes the north edge in the router's order,
+west to east: the write channel (``bt_wr_valid``, ``bt_wr_ready``, ``bt_wr_addr``,
+``bt_wr_data``), then the read request (``bt_rd_req_valid``, ``bt_rd_req_ready``,
+``bt_rd_req_addr``), then the read response (``bt_rd_rsp_valid``,
+``bt_rd_rsp_ready``, ``bt_rd_rsp_data``), each bus from its high bit to its low bit.
+The west edge holds AXI4-Lite, then ``done``, ``irq``, ``aclk_phase``, ``clk`` and
+``rst_n``, north to south. The south edge holds ``scan_en``, ``scan_in`` and
+``scan_out``, west to east. The east edge has no pins in the first revision.
