@@ -146,7 +146,37 @@
       random_traffic_modes();
       run_case("array_ops");
       run_case("array_units");
-      run_case("array_funcs");
+      case_with_bursts("array_funcs");
+    endtask
+
+    // Back-to-back beats and read requests on spare words at once, while a case stores to every bank in nearly
+    // every cycle. The port performs one access per cycle at most, so both channels' two-entry buffers fill.
+    task case_with_bursts(input string name);
+      logic [15:0] spare[$];
+      logic [63:0] values[$];
+
+      case_read(name);
+      spare_words(32, spare);
+      foreach (spare[i]) values.push_back({$urandom, $urandom});
+      case_send();
+      axi_sync();
+      case_start();
+      wait_array_mode();
+      bt_gap_max = 0;
+      for (int i = 0; i < 16; i++) bt_write_ok(spare[i], values[i]);
+      fork
+        for (int i = 16; i < 32; i++) bt_write_ok(spare[i], values[i]);
+        bt_expect_all(spare[0:15], values[0:15], "spare word read while the array stores");
+      join
+      bt_expect_all(spare[16:31], values[16:31], "spare word written while the array stores");
+      if (core_mon.done) fail($sformatf("case %s ended before its bursts were done", name));
+      axi_sync();
+      wait_done(case_info[5], {"case ", name});
+      case_counters();
+      case_compare_unstalled();
+      case_check_memory();
+      axi_sync();
+      case_clear();
     endtask
 
     // block-transfer traffic while fir runs
@@ -186,6 +216,7 @@
       bt_expect(16'h1000 + 16'(2 * bundle), bundle_half[0], "instruction bundle, low half");
       bt_expect(16'h1001 + 16'(2 * bundle), bundle_half[1], "instruction bundle, high half");
       foreach (pairs[u]) bt_expect(16'h2000 + 16'(256 * pairs[u] + entry[u]), context_word[u], "context word");
+      bt_context_burst();
       if (core_mon.done) fail("fir ended before the instruction and context writes were done");
 
       // scratchpad words that fir leaves alone, with every response pattern
@@ -305,6 +336,29 @@
       case_check_memory();
       axi_sync();
       case_clear();
+    endtask
+
+    // Back-to-back writes and reads of free context entries of every pair at once while the tile runs
+    task bt_context_burst();
+      logic [15:0] addrs[$];
+      logic [63:0] values[$];
+      int gap_max = bt_gap_max;
+
+      for (int pair = 0; pair < 6; pair++)
+        for (int e = 255; e >= 0 && addrs.size() < 2 * (pair + 1); e--)
+          if (!case_uses[16'h2000 + 16'(256 * pair + e)]) begin
+            addrs.push_back(16'h2000 + 16'(256 * pair + e));
+            values.push_back({$urandom, $urandom});
+          end
+      if (addrs.size() != 12) fail($sformatf("only %0d free context entries", addrs.size()));
+      bt_gap_max = 0;
+      for (int i = 0; i < 6; i++) bt_write_ok(addrs[i], values[i]);
+      fork
+        for (int i = 6; i < 12; i++) bt_write_ok(addrs[i], values[i]);
+        bt_expect_all(addrs[0:5], values[0:5], "context word read in a burst");
+      join
+      bt_expect_all(addrs[6:11], values[6:11], "context word written in a burst");
+      bt_gap_max = gap_max;
     endtask
 
     // With the response held back, the request ready must fall once four reads are outstanding and the
