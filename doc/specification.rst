@@ -460,6 +460,50 @@ are fixed so that units can be written apart:
   (second stage), ``axi_rdy_n`` and ``axi_rst`` (the two stages of
   ``s_axi_aresetn``, on clk_axi).
 
+Floorplan
+---------
+
+The floorplan follows the data flow from north to south in tiers. The block-transfer
+pins are on the north edge, so the four scratchpad banks stand in a row under it,
+with the crossbar below them. The two instruction macros stand at the north-west
+corner above the sequencer. The top row lies under the banks, each slot beside its
+context macro, and each array row is a tier of its own below the row that feeds it,
+so the four columns run north to south. Each context macro stands at its unit's west
+side, mirrored so that its pin edge faces the unit. AXI4-Lite, ``done``, ``irq`` and
+the clock enter on the west edge, scan on the south edge. The 24 x 24 um keep-out
+takes the north-east corner.
+
+==========================  ===================================================
+item                        place (um, from the south-west corner)
+==========================  ===================================================
+die                         160 x 190 (aspect 1.19)
+instruction macros          x 8 to 45, y 104 to 188 (two, side by side)
+scratchpad banks            y 146 to 188, east of the instruction macros
+top-row context macros      y 94 to 136
+row 1 context macros        y 48 to 90
+row 2 context macros        y 2 to 44
+keep-out                    x 136 to 160, y 166 to 190, no rows, an M1 to M5
+                            obstruction for the grid and the router
+read-channel port registers a 4 um strip on the south half of the east edge
+array-unit registers        a strip along each context macro's pin edge
+==========================  ===================================================
+
+Every macro has a 2 um halo and uses R0, MX, MY or R180 only, because its pins lie
+on M4 along one edge. Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and
+M6 straps, M7 connecting straps, and M8 and M9 straps that carry the supply pins.
+
+The read channel's port registers (``rdp_*``) sit where the second revision's pins
+will be, on the south half of the east edge, and reach today's north pins through
+buffered wire. The ECO can then move the pins and their buffers without moving a
+flop or touching the clock tree.
+
+Utilization is the standard-cell area, taps included, over the core less the macros
+with their halos and the keep-out. The core is 159.9 x 189.8 um (30,360 um2). The
+macros with their halos take 14,232 um2 and the keep-out 576 um2, which leaves
+15,552 um2. Synthesis gives 7,028 um2 of standard cells (54,966 cells at
+ARRAY_ROWS = 2) and the taps add about 100 um2, so the outline starts at 46%.
+Scan, buffering and repair raise it to 54% after placement.
+
 Loop set and throughput
 -----------------------
 
