@@ -16,7 +16,10 @@ SYNTH_RUN         = $(SYNTH) tools/synth.tcl
 export SYNTH_THREADS SYNTH_EFFORT SYNTH_LEAK_PRICE
 
 # place and route, one Tcl stage per call
+# The stages take the tool's own commands from the hooks file.
 PNR_RUN = $(PNR) -exit -no_init -threads $(PNR_THREADS)
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
 
 # simulation
 SIM_RUN = $(SIM) sim
