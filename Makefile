@@ -83,7 +83,7 @@ PLACE_OUT := $(BUILD)/place/place.odb
 place: $(PLACE_OUT)
 
 $(BUILD)/place/inputs.sha256: $(GPL_OUT) FORCE
-	@$(STAMP) $@ $(GPL_OUT) $(SDC_FUNC) flow/place.tcl flow/read_views.tcl flow/read_constraints.tcl \
+	@$(STAMP) $@ $(GPL_OUT) $(SDC_FUNC) flow/place.tcl flow/read_views.tcl flow/read_constraints.tcl $(LAYOUT_HOOKS) \
 	    -- "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)"
 
 $(PLACE_OUT): $(BUILD)/place/inputs.sha256
@@ -94,7 +94,7 @@ CTS_OUT := $(BUILD)/cts/cts.odb
 cts: $(CTS_OUT)
 
 $(BUILD)/cts/inputs.sha256: $(PLACE_OUT) FORCE
-	@$(STAMP) $@ $(PLACE_OUT) $(SDC_FUNC) $(SDC_SHIFT) flow/cts.tcl flow/repair.tcl flow/read_corners.tcl flow/read_constraints.tcl \
+	@$(STAMP) $@ $(PLACE_OUT) $(SDC_FUNC) $(SDC_SHIFT) flow/cts.tcl flow/repair.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_HOOKS) \
 	    -- "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)" \
 	    "$(CTS_BUFFERS) $(CTS_WIRE_LAYER) $(CTS_MAX_SKEW) $(CTS_MAX_SLEW) $(HOLD_MARGIN)"
 
@@ -106,7 +106,7 @@ GRT_OUT := $(BUILD)/grt/grt.odb
 grt: $(GRT_OUT)
 
 $(BUILD)/grt/inputs.sha256: $(CTS_OUT) FORCE
-	@$(STAMP) $@ $(CTS_OUT) $(SDC_FUNC) $(SDC_SHIFT) flow/grt.tcl flow/repair.tcl flow/read_corners.tcl flow/read_constraints.tcl \
+	@$(STAMP) $@ $(CTS_OUT) $(SDC_FUNC) $(SDC_SHIFT) flow/grt.tcl flow/repair.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_HOOKS) \
 	    -- "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTING_ADJUSTMENT) $(HOLD_MARGIN) $(SLEW_MARGIN) $(RCX_RULES)"
 
 $(GRT_OUT): $(BUILD)/grt/inputs.sha256
@@ -117,7 +117,7 @@ ROUTE_OUT := $(BUILD)/route/route.odb
 route: $(ROUTE_OUT)
 
 $(BUILD)/route/inputs.sha256: $(GRT_OUT) FORCE
-	@$(STAMP) $@ $(GRT_OUT) $(SDC_FUNC) flow/route.tcl flow/read_corners.tcl flow/read_constraints.tcl \
+	@$(STAMP) $@ $(GRT_OUT) $(SDC_FUNC) flow/route.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_HOOKS) \
 	    -- "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_TIME_LIMIT) $(FILL_CELLS) $(HOLD_MARGIN) $(SLEW_MARGIN) $(RCX_RULES)"
 
 $(ROUTE_OUT): $(BUILD)/route/inputs.sha256
@@ -157,7 +157,7 @@ $(PICTURE): $(BUILD)/picture.sha256
 	PICTURE_DEF=$(BUILD)/place/place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
-# A coarser picture of the routed layout stays under 300 KB for runs/.
+# A coarser picture of the routed layout stays small enough for runs/.
 FINAL_PICTURE := $(BUILD)/final/$(DESIGN_TOP).png
 final-picture: $(FINAL_PICTURE)
 
@@ -230,6 +230,7 @@ check-scan-bad: $(FINAL_OUT) $(SIM_MODELS)
 	python3 scripts/cut_scan.py $(FINAL_V) tests/cases/scan_cut.txt $(CHECK_DIR)/scan_cut.v
 	! $(call sim_gates,scan_shift_tb,$(CHECK_DIR)/scan_cut.v scripts/scan_shift_tb.sv \
 	    +lengths=$(CHECK_DIR)/chain_lengths.txt) > $(CHECK_DIR)/scan_bad.log 2>&1
+	grep -q "scan shift: [0-9]* mismatches" $(CHECK_DIR)/scan_bad.log
 
 check-reset: $(FINAL_OUT) $(SIM_MODELS)
 	@mkdir -p $(CHECK_DIR)
@@ -240,14 +241,16 @@ check-reset-bad: $(FINAL_OUT) $(SIM_MODELS)
 	@mkdir -p $(CHECK_DIR)
 	! $(call sim_gates,reset_x_tb,$(FINAL_V) scripts/reset_x_tb.sv $(shell cat tests/cases/reset_skipped.args)) \
 	    > $(CHECK_DIR)/reset_bad.log 2>&1
+	grep -q "unknown control outputs" $(CHECK_DIR)/reset_bad.log
 
 # whole sign-off
 # Sign-off and every own check run, whatever fails first, and the target fails
 # if any of them did.
 SIGNOFF_CORES ?= 4
+SIGNOFF_OUT   ?= build/signoff/$(DESIGN_TOP)
 signoff: $(GDS)
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

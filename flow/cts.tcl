@@ -4,6 +4,7 @@ source flow/read_corners.tcl
 read_db $::env(STAGE_IN)
 source flow/read_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_HOOKS)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set out $::env(STAGE_DIR)
@@ -32,7 +33,7 @@ foreach inst [$block getInsts] {
 
 # tree
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)
+build_clock_tree $::env(CTS_BUFFERS) $::env(CTS_MAX_SKEW) $::env(CTS_MAX_SLEW)
 
 # register leaves of clk
 # Only nets reached from the clk port through tree buffers count, so that no

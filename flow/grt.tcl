@@ -5,7 +5,8 @@ read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_extraction_rules_file -flow $::env(RCX_RULES)
+source $::env(LAYOUT_HOOKS)
+use_extraction_rules $::env(RCX_RULES)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set out $::env(STAGE_DIR)
@@ -28,7 +29,13 @@ report_worst_slack -min -digits 1 > $out/hold_routed.rpt
 # repair
 source flow/repair.tcl
 global_route -start_incremental
-repair_design -case_ports -slew_margin $::env(SLEW_MARGIN)
+
+# scan_en is held by case analysis in both modes, which leaves its tree without
+# slews for the repair to see, so it is set free for the electrical repair.
+unset_case_analysis [get_ports scan_en]
+repair_limits -slew_margin $::env(SLEW_MARGIN)
+read_constraints $::env(SDC_FUNC)
+estimate_parasitics -global_routing
 repair_modes -global_routing
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,7 @@ source flow/read_views.tcl
 read_db $::env(STAGE_IN)
 source flow/read_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYOUT_HOOKS)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set out $::env(STAGE_DIR)
@@ -19,7 +20,7 @@ buffer_ports -outputs
 # scan_en is held by case analysis in both modes, which repair_design would pass
 # over, so its ports are buffered on purpose to give it a tree.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_limits
 
 # setup repair
 repair_timing -setup
@@ -36,7 +37,7 @@ foreach net {VDD VSS} {
 }
 
 # routability
-set routable [check_routability -allow_congestion -report_file $out/congestion.rpt]
+set routable [report_routability $out/congestion.rpt]
 puts "routability: [expr {$routable ? {clean} : {congested}}]"
 
 # timing at the slow corner
@@ -44,7 +45,7 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1 > $out/wns.rpt
 report_tns -digits 1 > $out/tns.rpt
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $out/setup.rpt
-report_failing_paths -format tsv -file $out/failing.tsv
+report_failing $out/failing.tsv
 report_design_area > $out/area.rpt
 
 write_db $out/place.odb

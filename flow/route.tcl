@@ -5,7 +5,8 @@ read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_extraction_rules_file -flow $::env(RCX_RULES)
+source $::env(LAYOUT_HOOKS)
+use_extraction_rules $::env(RCX_RULES)
 set_dont_use $::env(DONT_USE_CELLS)
 
 set out $::env(STAGE_DIR)
@@ -15,22 +16,23 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # detailed route
 # The kit's technology LEF has no antenna rules, so the router's antenna cure and
 # check_antennas below have nothing to act on.
-detailed_route -output_drc $out/drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1
+route_in_detail $out/drc.rpt $::env(ROUTE_TIME_LIMIT)
 
 # repair on extracted wires
 # The constraints are read again on extracted wires, as for the global routes.
-# The shift constraints are read over them for the chains' hold, and the last
-# round runs on the functional ones again.
-set extraction "-ext_model_file $::env(RCX_RULES)"
-set design "-case_ports -slew_margin $::env(SLEW_MARGIN)"
-extract_parasitics {*}$extraction
+# The shift constraints are read over them for the chains' hold. The last round
+# runs on the functional ones with scan_en free of its case analysis, so that the
+# repair sees the slews of its tree.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 read_constraints $::env(SDC_FUNC)
-repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -extract_args $extraction -design_args $design
+repair_extracted $::env(RCX_RULES) $::env(HOLD_MARGIN) $::env(SLEW_MARGIN) 1
 read_constraints $::env(SDC_SHIFT)
-repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -extract_args $extraction -skip_design
+repair_extracted $::env(RCX_RULES) $::env(HOLD_MARGIN) $::env(SLEW_MARGIN) 0
 read_constraints $::env(SDC_FUNC)
-repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -extract_args $extraction -design_args $design
-set violations [finish_route]
+unset_case_analysis [get_ports scan_en]
+repair_extracted $::env(RCX_RULES) $::env(HOLD_MARGIN) $::env(SLEW_MARGIN) 1
+read_constraints $::env(SDC_FUNC)
+set violations [mend_route]
 puts "router violations: $violations"
 
 # row fill
