@@ -248,9 +248,10 @@ check-reset-bad: $(FINAL_OUT) $(SIM_MODELS)
 # if any of them did.
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN_TOP)
+SIGNOFF_ARGS  ?=
 signoff: $(GDS)
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 

@@ -1,2 +1,8 @@
 date,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 2026-12-19,001-trial-placement,6e5e88d,place,62.0,0.0,,0.099,,18241,ARRAY_ROWS=2; 54966 cells synthesized; 62625 placed plus 7123 taps; utilization 54.1% by the plan's definition; SLVT 18.5%; ideal clocks
+2026-12-20,002-first-route,before 6a87cf6,route,0.8,0.0,11.2,0,152,18425,setup and hold from global-route estimates; 148 shorts between the last bank's pins and the keep-out obstruction and 4 pin-to-strap spacings; no overflow over real capacity (2346 tracks over the 25% adjusted one)
+2026-12-20,003-repair-order,before 6a87cf6,route,16.7,0.0,10.4,0,1,,global route at first -106.7 ps from a shift-mode hold buffer on a context-macro address path; repairs reordered; last bank faces west
+2026-12-20,004-port-hold,before 6a87cf6,gds,35.3,0.0,13.1,0,1,18480,extracted; hold -39.4 ps before reading the constraints behind the extraction and the SPEF again; SLVT 17.6%
+2026-12-20,005-signoff-timing,before 6a87cf6,signoff timing,45.5,0.0,12.9,,,,layout of 004; sign-off timing group only: electrical fails on 17 scan_en slews (0.398 ns over 0.32) and 2 scan outputs without buffers; slack clocks sdc constrained exceptions pass; 24.5 min
+2026-12-20,006-unit-regions,before 6a87cf6,grt,12.3,0.0,10.8,0,,18392,global route with array-unit register strips; central-file band tried and dropped (-63.3 ps alone and -65.7 ps with the strips); 1.2% of the die over 100% of tracks against 3.6%
+2026-12-20,007-first-signoff,6a87cf6,signoff,14.3,0.0,13.7,0,0,18456,whole sign-off 55 min: 25 checks pass; structure (AXI address bits 1:0 unread) electrical (23 scan_en slews up to 0.383 ns) mutants (stale pending row) and record fail; sign-off setup +45.5 ps hold +12.9 ps; IR 2.67%; SLVT 12.7%
