@@ -34,3 +34,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "AXI4-Lite addresses are byte addresses of word-aligned 32-bit registers, so the interface ignores bits [1:0] and the write strobes select the bytes"
