@@ -476,13 +476,13 @@ takes the north-east corner.
 ==========================  ===================================================
 item                        place (um, from the south-west corner)
 ==========================  ===================================================
-die                         160 x 190 (aspect 1.19)
-instruction macros          x 8 to 45, y 104 to 188 (two, side by side)
-scratchpad banks            y 146 to 188, east of the instruction macros
+die                         161 x 191 (aspect 1.19), set at RTL freeze
+instruction macros          x 8 to 45, y 105 to 189 (two, side by side)
+scratchpad banks            y 147 to 189, east of the instruction macros
 top-row context macros      y 94 to 136
 row 1 context macros        y 48 to 90
 row 2 context macros        y 2 to 44
-keep-out                    x 136 to 160, y 166 to 190, no rows, an M1 to M5
+keep-out                    x 137 to 161, y 167 to 191, no rows, an M1 to M5
                             obstruction for the grid and the router
 read-channel port registers a 4 um strip on the south half of the east edge
 array-unit registers        a strip along each context macro's pin edge
@@ -498,11 +498,13 @@ buffered wire. The ECO can then move the pins and their buffers without moving a
 flop or touching the clock tree.
 
 Utilization is the standard-cell area, taps included, over the core less the macros
-with their halos and the keep-out. The core is 159.9 x 189.8 um (30,360 um2). The
-macros with their halos take 14,232 um2 and the keep-out 576 um2, which leaves
-15,552 um2. Synthesis gives 7,028 um2 of standard cells (54,966 cells at
-ARRAY_ROWS = 2) and the taps add about 100 um2, so the outline starts at 46%.
-Scan, buffering and repair raise it to 54% after placement.
+with their halos and the keep-out. At RTL freeze synthesis gives 7,227 um2 of
+standard cells (54,966 cells at ARRAY_ROWS = 2, macros not counted), and the taps
+add about 100 um2. At 46% that asks for 15,940 um2 of free core. The outline of
+161 x 191 um has a core of 160.97 x 190.89 um (30,728 um2); the macros with their
+halos take 14,228 um2 and the keep-out 576 um2, which leaves 15,924 um2, so the
+tile starts at 46.0%. The trial outline of 160 x 190 um started at 47.1%. Scan,
+buffering and repair raise the figure to about 53% after placement.
 
 Loop set and throughput
 -----------------------
