@@ -506,6 +506,29 @@ halos take 14,228 um2 and the keep-out 576 um2, which leaves 15,924 um2, so the
 tile starts at 46.0%. The trial outline of 160 x 190 um started at 47.1%. Scan,
 buffering and repair raise the figure to about 53% after placement.
 
+Power grid and supply
+---------------------
+
+The grid has M1 and M2 rails under every row, M5 straps every 4.32 um, M6 straps every
+8.64 um, M7 straps every 17.28 um and M8 and M9 straps every 21.6 um for each net.
+The M8 and M9 straps are the tile's supply pins. Each SRAM has its own M5 straps
+over it, joined to its M4 pins. The keep-out has no rails and no M1 to M5 shapes.
+
+The SoC supplies the tile from its power bumps. We take the bumps of each rail to sit
+over every second M9 strap of that rail, 43.2 um apart across the straps and 50 um
+apart along them, with the VSS bumps offset by half a pitch in both directions. That
+gives 16 VDD and 12 VSS bumps over the tile. Each bump is a 16 um pad on its strap,
+and sign-off feeds the net at four points 4 um apart along the strap under each pad
+(``[power] sources``, written by ``scripts/power_sources.py`` from the routed DEF).
+The SoC's floorplan must keep its bumps on the tile's M9 straps for this to hold,
+and the integration notes say so. Feeding the net over whole straps instead, as
+sign-off does without sources, would hide most of the drop along M9.
+
+The limit is 3% of 0.63 V (18.9 mV) on each rail at the slow corner, with the
+workload's activity, 2.5 mW in each context macro and 5 mW in each other macro. The
+tile's figure is its own drop; the SoC's grid above the bumps adds its own, so the
+SoC must budget the two together.
+
 Loop set and throughput
 -----------------------
 
