@@ -111,21 +111,23 @@ beyond that the request ready falls.
 Meeting other traffic
 ~~~~~~~~~~~~~~~~~~~~~
 
-=====================================================  ===========================================
-case                                                   outcome
-=====================================================  ===========================================
-a beat and slot requests on one bank in one cycle       the beat is granted first; the slots' requests
-                                                       stall (specification, Bank arbitration)
-a beat and a store's merged write on one bank           the merged write first, the beat the next
-                                                       cycle
-a beat writing a scratchpad word that a load of the    the order of the grants decides: a load
-same cycle reads                                       granted later sees the beat's data
-a write into the instruction memory while it runs      the tile stalls one cycle; the new bundle is
-                                                       fetched from its next read on
-a write into a context memory during array mode        the tile stalls one cycle; the new word is
-                                                       used from its next read on
-a beat while ``rst_n`` is asserted                     not accepted (ready low)
-=====================================================  ===========================================
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a beat and slot requests on one bank in one cycle
+     - the beat is granted first, and the slots' requests stall (specification, Bank arbitration)
+   * - a beat and a store's merged write on one bank
+     - the merged write first, the beat the next cycle
+   * - a beat writing a scratchpad word that a load of the same cycle reads
+     - the order of the grants decides: a load granted later sees the beat's data
+   * - a write into the instruction memory while it runs
+     - the tile stalls one cycle, and the new bundle is fetched from its next read on
+   * - a write into a context memory during array mode
+     - the tile stalls one cycle, and the new word is used from its next read on
+   * - a beat while ``rst_n`` is asserted
+     - not accepted (ready low)
 
 AXI4-Lite registers
 -------------------

@@ -221,23 +221,23 @@ directly, and the result is registered in the unit's output register at the end 
 ``T(k)``. A unit in step ``k + 1`` reads its neighbours' and the row above's output
 registers as they were after step ``k``.
 
-======  ====  ===============================================================
-bits    name  use
-======  ====  ===============================================================
-[31]    en    1: execute; 0: NOP (output and local file hold)
-[30]    simd  2 x 16-bit lanes
-[29:25] func  ALU function (codes 0 to 20; others give 0)
-[24:21] srca  source of operand a
-[20:17] srcb  source of operand b
-[16:15] la    local entry read when srca = 3
-[14:13] lb    local entry read when srcb = 3
-[12]    lwe   write the local file
-[11:10] lwa   local entry written
-[9]     lws   0: write the result; 1: capture the source chosen by csel
-[8:6]   csel  capture source
-[5:0]   imm   immediate, sign-extended to 32 bits (with simd: to 16 bits in
-              each lane)
-======  ====  ===============================================================
+=======  ====  ===============================================================
+bits     name  use
+=======  ====  ===============================================================
+[31]     en    1: execute; 0: NOP (output and local file hold)
+[30]     simd  2 x 16-bit lanes
+[29:25]  func  ALU function (codes 0 to 20; others give 0)
+[24:21]  srca  source of operand a
+[20:17]  srcb  source of operand b
+[16:15]  la    local entry read when srca = 3
+[14:13]  lb    local entry read when srcb = 3
+[12]     lwe   write the local file
+[11:10]  lwa   local entry written
+[9]      lws   0: write the result; 1: capture the source chosen by csel
+[8:6]    csel  capture source
+[5:0]    imm   immediate, sign-extended to 32 bits (with simd: to 16 bits in
+               each lane)
+=======  ====  ===============================================================
 
 Sources (``srca``, ``srcb``): 0 the unit's own output, 1 the left neighbour, 2 the
 right neighbour, 3 the local file, 4 to 7 the output of the unit in column 0 to 3 of
@@ -412,27 +412,45 @@ unused.
 Units and their boundaries
 --------------------------
 
-==============  =========================  ============================================
-instance        module                     contents
-==============  =========================  ============================================
-u_clk_rst       clk_rst                    clock gate for clk_axi (``u_axi_gate``),
-                                           phase register, reset registers
-u_axi           axi_regs                   AXI4-Lite channels (clk_axi), registers
-                                           (clk)
-u_bt            bt_port                    block-transfer write and read channels
-u_seq           seq                        program counter, fetch, decode, collision
-                                           check, branch, array sequencing, stall,
-                                           counters
-u_imem          imem                       ``u_ram0``, ``u_ram1`` (fakeram_256x128)
-u_crf           crf                        32 x 32 file, 8 read, 4 write ports, bypass
-u_xbar          lsu_xbar                   request crossbar, bank arbitration, return
-                                           crossbar, return queues
-g_bank[b].u_spm spm_bank                   ``u_ram`` (fakeram_256x64), read-modify-write
-g_top[c].u_fu   fu_top                     ALU, multiplier, address generator
-g_top[c].u_ctx  ctx_mem                    ``u_ram`` (fakeram7_256x32)
-g_row[r].g_col  fu_array, ctx_mem          array unit and its context memory
-[c].u_fu/u_ctx
-==============  =========================  ============================================
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - contents
+   * - u_clk_rst
+     - clk_rst
+     - clock gate for clk_axi (``u_axi_gate``), phase register, reset registers
+   * - u_axi
+     - axi_regs
+     - AXI4-Lite channels (clk_axi), registers (clk)
+   * - u_bt
+     - bt_port
+     - block-transfer write and read channels
+   * - u_seq
+     - seq
+     - program counter, fetch, decode, collision check, branch, array sequencing, stall, counters
+   * - u_imem
+     - imem
+     - ``u_ram0``, ``u_ram1`` (fakeram_256x128)
+   * - u_crf
+     - crf
+     - 32 x 32 file, 8 read, 4 write ports, bypass
+   * - u_xbar
+     - lsu_xbar
+     - request crossbar, bank arbitration, return crossbar, return queues
+   * - g_bank[b].u_spm
+     - spm_bank
+     - ``u_ram`` (fakeram_256x64), read-modify-write
+   * - g_top[c].u_fu
+     - fu_top
+     - ALU, multiplier, address generator
+   * - g_top[c].u_ctx
+     - ctx_mem
+     - ``u_ram`` (fakeram7_256x32)
+   * - g_row[r].g_col[c].u_fu and .u_ctx
+     - fu_array, ctx_mem
+     - array unit and its context memory
 
 Every clock gate is an instance of ``clk_gate`` (one ASAP7 ICG cell,
 ``ICGx1_ASAP7_75t_R``, with ``scan_en`` on its test enable). There is one per
@@ -473,20 +491,20 @@ side, mirrored so that its pin edge faces the unit. AXI4-Lite, ``done``, ``irq``
 the clock enter on the west edge, scan on the south edge. The 24 x 24 um keep-out
 takes the north-east corner.
 
-==========================  ===================================================
-item                        place (um, from the south-west corner)
-==========================  ===================================================
-die                         161 x 191 (aspect 1.19), set at RTL freeze
-instruction macros          x 8 to 45, y 105 to 189 (two, side by side)
-scratchpad banks            y 147 to 189, east of the instruction macros
-top-row context macros      y 94 to 136
-row 1 context macros        y 48 to 90
-row 2 context macros        y 2 to 44
-keep-out                    x 137 to 161, y 167 to 191, no rows, an M1 to M5
-                            obstruction for the grid and the router
-read-channel port registers a 4 um strip on the south half of the east edge
-array-unit registers        a strip along each context macro's pin edge
-==========================  ===================================================
+============================  ===================================================
+item                          place (um, from the south-west corner)
+============================  ===================================================
+die                           161 x 191 (aspect 1.19), set at RTL freeze
+instruction macros            x 8 to 45, y 105 to 189 (two, side by side)
+scratchpad banks              y 147 to 189, east of the instruction macros
+top-row context macros        y 94 to 136
+row 1 context macros          y 48 to 90
+row 2 context macros          y 2 to 44
+keep-out                      x 137 to 161, y 167 to 191, no rows, an M1 to M5
+                              obstruction for the grid and the router
+read-channel port registers   a 4 um strip on the south half of the east edge
+array-unit registers          a strip along each context macro's pin edge
+============================  ===================================================
 
 Every macro has a 2 um halo and uses R0, MX, MY or R180 only, because its pins lie
 on M4 along one edge. Signals route on M1 to M7. The grid has M1 and M2 rails, M5 and

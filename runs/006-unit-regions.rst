@@ -20,20 +20,20 @@ their members.
 Results at global route, SS
 ---------------------------
 
-=============================  ========  ========  ===========  =========
-figure                         none      units     central      both
-=============================  ========  ========  ===========  =========
-worst setup slack              +24.4 ps  +12.3 ps  -63.3 ps     -65.7 ps
-total negative slack           0         0         -850 ps      -6279 ps
-worst hold slack               +11.1 ps  +10.8 ps  +10.0 ps     +10.1 ps
-die over 100% of track supply  3.6%      1.2%      5.1%         8.0%
-tightest gcell                 116%      112%      137%         126%
-cell area                      18441     18392     18609        18779
-array context macros, median   13 to    14 to     7 to         11 to
-nearest read-data load         63 um     30 um     52 um        25 um
-array context macros, worst    105 um    68 um     83 um        48 um
-central file registers, mean   (60, 65)  (68, 58)  (108, 118)   (108, 118)
-=============================  ========  ========  ===========  =========
+=============================  ==========  ==========  ===========  ==========
+figure                         none        units       central      both
+=============================  ==========  ==========  ===========  ==========
+worst setup slack              +24.4 ps    +12.3 ps    -63.3 ps     -65.7 ps
+total negative slack           0           0           -850 ps      -6279 ps
+worst hold slack               +11.1 ps    +10.8 ps    +10.0 ps     +10.1 ps
+die over 100% of track supply  3.6%        1.2%        5.1%         8.0%
+tightest gcell                 116%        112%        137%         126%
+cell area                      18441       18392       18609        18779
+array context macros, median   13 to       14 to       7 to         11 to
+nearest read-data load         63 um       30 um       52 um        25 um
+array context macros, worst    105 um      68 um       83 um        48 um
+central file registers, mean   (60, 65)    (68, 58)    (108, 118)   (108, 118)
+=============================  ==========  ==========  ===========  ==========
 
 The nearest load is measured from each read-data pin of a context macro to the
 nearest cell that it drives.
