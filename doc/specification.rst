@@ -527,9 +527,12 @@ buffering and repair raise the figure to about 53% after placement.
 Power grid and supply
 ---------------------
 
-The grid has M1 and M2 rails under every row, M5 straps every 4.32 um, M6 straps every
-8.64 um, M7 straps every 17.28 um and M8 and M9 straps every 21.6 um for each net.
-The M8 and M9 straps are the tile's supply pins. Each SRAM has its own M5 straps
+The grid has M1 and M2 rails under every row, and straps for each net on M5 (0.12 um
+every 4.32 um), M6 (0.576 um every 8.64 um), M7 (1.0 um every 8.64 um), M8 (2 um
+every 10.8 um) and M9 (2 um every 21.6 um). The M8 and M9 straps are the tile's
+supply pins. M6 and M7 give up about a seventh and a quarter of their tracks to the
+grid, because the bump feed leaves most of the drop in spreading the current from
+M9 down to M6 (runs 009). Each SRAM has its own M5 straps
 over it, joined to its M4 pins. The keep-out has no rails and no M1 to M5 shapes.
 
 The SoC supplies the tile from its power bumps. We take the bumps of each rail to sit

@@ -6,14 +6,19 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
+# The SoC feeds each rail at its bumps only, over every second M9 strap of the rail
+# and 50 um apart along it, so most of the drop lies in spreading the current on
+# M9 to M6. M8 and M9 are at their widest (2 um) and M8 at twice the M9 density,
+# while M9 keeps the 21.6 um pitch that the bumps follow. M7 and M6 carry about a
+# quarter and a seventh of their tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 3.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 17.28 -offset 3
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4
+add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 8.64 -offset 3.0
+add_pdn_stripe -grid core -layer M7 -width 1.0 -spacing 0.128 -pitch 8.64 -offset 3
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 4
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 21.6 -offset 4
 
 # The default via arrays between M6 and M7 and between M8 and M9 break the via
 # spacing rules of the kit, so these connections get an explicit cut pitch.
