@@ -3,7 +3,8 @@ Whole sign-off passes
 
 Run ``008-signoff-pass`` is ``make signoff SIGNOFF_ARGS=--record`` on the tile as
 built at commit 6c60a4b, with the unread AXI4-Lite address bits allowed (commit
-d709759). It took 54 minutes with ``-j 4`` and up to 7.2 GB in one process, and the
+d709759). The outline was still the trial's 160 x 190 um, and sign-off fed the
+supply nets over their whole M9 straps, as it does without sources. It took 54 minutes with ``-j 4`` and up to 7.2 GB in one process, and the
 flow had taken the tile from placement to GDS in 4.5 minutes before it.
 
 ::

@@ -8,3 +8,4 @@ date,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 2026-12-20,007-first-signoff,6a87cf6,signoff,14.3,0.0,13.7,0,0,18456,whole sign-off 55 min: 25 checks pass; structure (AXI address bits 1:0 unread) electrical (23 scan_en slews up to 0.383 ns) mutants (stale pending row) and record fail; sign-off setup +45.5 ps hold +12.9 ps; IR 2.67%; SLVT 12.7%
 2026-12-20,008-signoff-pass,6c60a4b,signoff,26.2,0.0,12.9,0,0,18448,SIGNOFF PASS with 28 checks and every own check; 54 min and 7.2 GB; flow +18.8 ps setup and +13.0 ps hold extracted; IR 2.67%; SLVT 20.5%; clk 45.2 ps skew and 267.1 ps insertion at SS
 2026-12-20,009-bump-feed-ir,2d23cda plus outline,signoff power and ir,,,,,,,static drop fed at 16 VDD and 12 VSS bumps: 5.10% VDD and 5.77% VSS against 3%; 116.3 mW on the workload
+2026-12-20,010-freeze-signoff,7bf7a50,signoff,47.9,0.0,13.1,0,36,,whole sign-off at 161 x 191 um with the bump feed and the denser grid: IR 1.52% VDD and 2.45% VSS; DRC M7.W.2 36 markers from 1.0 um M7 grid straps; every other check passes
