@@ -40,7 +40,7 @@ layers, clock skew and insertion, the shift through all 16 chains and the
 four-state reset.
 
 The worst setup path is again an array unit's context path
-(``g_row[2].g_col[1].u_ctx.u_ram/rd_out[24]`` to its local file). The denser M7
-straps doubled the stock DRC markers that sign-off does not judge (90,706 against
-41,000 on the same windows), and they are not counted as faults. Paths through the
+(``g_row[2].g_col[1].u_ctx.u_ram/rd_out[24]`` to its local file). The deck also
+reports 90,706 markers in rules that stock blocks break too (40,988 in run 008),
+which sign-off does not judge. Paths through the
 SRAMs and their share of power and drop rest on typical-only views, as before.
