@@ -528,7 +528,7 @@ Power grid and supply
 ---------------------
 
 The grid has M1 and M2 rails under every row, and straps for each net on M5 (0.12 um
-every 4.32 um), M6 (0.576 um every 8.64 um), M7 (1.0 um every 8.64 um), M8 (2 um
+every 4.32 um), M6 (0.576 um every 8.64 um), M7 (0.544 um every 4.32 um), M8 (2 um
 every 10.8 um) and M9 (2 um every 21.6 um). The M8 and M9 straps are the tile's
 supply pins. M6 and M7 give up about a seventh and a quarter of their tracks to the
 grid, because the bump feed leaves most of the drop in spreading the current from
