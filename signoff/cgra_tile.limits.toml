@@ -86,3 +86,8 @@ fakeram_256x64 = 5.0
 [[goal]]
 figure = "bench_ops_per_cycle"
 min = 9.6
+
+# outline set at RTL freeze: 161 x 191 um, from a starting utilization of 46%
+[[goal]]
+figure = "die_area_um2"
+max = 30751.0
