@@ -1,0 +1,259 @@
+Vologda-CGRA tile: integration notes
+====================================
+
+The tile ``cgra_tile`` is a hard block of 161 x 191 um in ASAP7, closed flat at
+900 MHz (1111 ps) at the slow corner, and the SoC places four identical copies of
+it. These notes give the SoC team what it needs to place, supply, clock, reset and
+time the tile from its hand-off views. Ports and registers are described in the
+interface document, and the design in the specification.
+
+Figures
+-------
+
+Every figure that a layout run produces is kept in this one table. The current
+layout is the one of run 011 (``011-grid-m7-width``, built at commit 19efda0), the
+latest whole sign-off. Sign-off figures are at SS unless a corner is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - setup slack, SS
+     - +29.7 ps
+     - run 011, sign-off
+   * - hold slack, FF
+     - +13.3 ps
+     - run 011, sign-off
+   * - clock insertion of ``clk`` at SS, min / mean / max
+     - 215.2 / 227.3 / 249.7 ps
+     - ``make views`` on the layout of run 011
+   * - clock insertion of ``clk`` at FF, min / mean / max
+     - 123.7 / 138.0 / 154.5 ps
+     - ``make views`` on the layout of run 011
+   * - clock insertion of ``clk_axi`` at SS, min / mean / max
+     - 229.2 / 233.2 / 235.9 ps
+     - ``make views`` on the layout of run 011
+   * - clock insertion of ``clk_axi`` at FF, min / mean / max
+     - 136.0 / 140.2 / 142.6 ps
+     - ``make views`` on the layout of run 011
+   * - static IR drop of the tile, fed at the bumps
+     - 1.38% (8.7 mV) on VDD, 2.29% (14.4 mV) on VSS
+     - run 011, sign-off ``ir``
+   * - power on the workload, SS
+     - 116.6 mW
+     - run 011, sign-off ``power``
+   * - scan chains
+     - 16 chains, 11 of 357 flops (inverting) and 5 of 358
+     - ``make views`` on the layout of run 011
+
+Clocks
+------
+
+``clk`` is the tile's only clock input. The AXI4-Lite clock ``clk_axi`` is made
+inside the tile by a clock gate that passes every second rising edge of ``clk``, so
+the SoC's AXI4-Lite clock must be ``clk`` divided by two, with its rising edges on
+rising edges of ``clk``. The SoC tells the tile which edges those are with
+``aclk_phase``: it is 1 in the core cycle that begins with a rising edge of the
+SoC's AXI4-Lite clock and 0 in the next, so it simply alternates. The tile registers
+it on ``clk`` and opens the gate for the edge after that, which is the SoC's next
+AXI4-Lite edge::
+
+    clk          _|‾|_|‾|_|‾|_|‾|_|‾|_|‾|_
+    SoC aclk     _|‾‾‾|___|‾‾‾|___|‾‾‾|___
+    aclk_phase   _|‾‾‾|___|‾‾‾|___|‾‾‾|___
+    tile's phase _____|‾‾‾|___|‾‾‾|___|‾‾‾
+    clk_axi      _|‾|_____|‾|_____|‾|_____
+
+``aclk_phase`` is an ordinary input on ``clk`` with the port budget of the other
+core inputs. The gate has no reset, so ``aclk_phase`` must toggle from power-up on,
+and a core reset takes effect only while it does.
+
+The Liberty models have one clock pin, ``clk``, and relate the AXI4-Lite ports to
+it, including the gate's delay. Paths between the SoC's AXI4-Lite registers and the
+tile's ``s_axi_*`` ports, in both directions, therefore need a multicycle path of two
+core cycles for setup and one for hold in the SoC's constraints, since their budgets
+are set for the 2222 ps period of ``clk_axi``.
+
+Clock balancing
+~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the tile's registers, so the
+SoC's registers that talk to a tile should be clocked at that time. The insertion
+figures in the table above are measured from the ``clk`` pin, with no driver at the
+pin, as the middle of the early and late arrival at every register clock pin
+(macros and clock gates left out). For balancing the four tiles, take the mean at
+SS for setup and at FF for hold. The Liberty models give the spread as well, as
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the ``clk`` pin.
+
+Ports
+-----
+
+Every input is registered at the boundary except the three ready inputs of the
+sending channels and the scan enable. Every output comes straight from a register
+through buffers. We traced the routed netlist of run 011 from each port through its
+buffers to confirm this.
+
+=========================================  ====  =============================================
+ports                                      dir   at the boundary
+=========================================  ====  =============================================
+``bt_wr_*``, ``bt_rd_req_*`` (valid,       in    registered, no logic before the flop
+address, data)
+``s_axi_*`` valid, address, data, strobes  in    registered on ``clk_axi``
+``rst_n``, ``aclk_phase``                  in    registered on ``clk``
+``s_axi_aresetn``                          in    registered twice on ``clk_axi``
+``bt_rd_rsp_ready``, ``s_axi_bready``,     in    logic into the enables of the channel's
+``s_axi_rready``                                 valid and data registers
+``scan_en``                                in    scan multiplexers and clock-gate test enables
+``scan_in``                                in    first flop of each chain
+every output                               out   registered
+=========================================  ====  =============================================
+
+The budgets are 445 ps outside the tile for the block-transfer port, the resets,
+``aclk_phase`` and scan, 390 ps for ``done`` and ``irq``, and 1000 ps of the
+``clk_axi`` period for AXI4-Lite, with 4 fF on each output and a BUFx4 driving each
+input. The hand-off constraints carry them as the tile was closed.
+
+Resets
+------
+
+Both resets are synchronous and active low, and no flop has an asynchronous reset.
+``rst_n`` is sampled on ``clk`` and works through two stages at AXI4-Lite edges:
+the first drops the readies of the AXI4-Lite request channels (AW, W, AR) and of
+the block-transfer request channels, and one AXI4-Lite period later the second
+resets the core. A one-cycle pulse is stretched to a whole AXI4-Lite period. The
+core is in reset from the third or fourth core edge after ``rst_n`` is first seen
+low, and both stages are released two or three core edges after it is seen high
+again (the interface document gives the edge-by-edge table). After the release, the
+first block-transfer beat can be taken two core cycles later and the first
+AXI4-Lite transfer three cycles later. ``rst_n`` leaves the AXI4-Lite channels up,
+and requests performed while the core is in reset get SLVERR.
+
+``s_axi_aresetn`` resets only the AXI4-Lite channel logic, counted in ``clk_axi``
+edges: sampled low at A0, the readies fall at A1, the channel logic is in reset from
+A2, and at A3 its buffers and owed responses are dropped. Sampled high at F0, the
+readies rise at F2 and the first transfer can be taken at F3. The core keeps running.
+
+At power-up the SoC must assert ``s_axi_aresetn`` as well as ``rst_n``, with
+``clk`` running and ``aclk_phase`` toggling. We hold both low for at least four
+AXI4-Lite periods, which covers both sequences above, and release them together.
+
+Floorplan
+---------
+
+The pins are on the north edge (block-transfer port), the west edge (AXI4-Lite,
+``done``, ``irq``, ``aclk_phase``, ``clk``, ``rst_n``) and the south edge (scan),
+all on M4 and M5. The east edge has no pins in this revision. The pin order file
+lists every pin with its edge, its place in the edge's order and its coordinates.
+
+The north-east corner holds a keep-out of 24 x 24 um (x 137 to 161 um, y 167 to
+191 um, to the die's edges). It has no rows, cells or M1 to M5 shapes of the tile,
+and the abstract leaves M1 to M5 and the implant layers open there. The SoC places
+its process and thermal monitor in it and routes to the monitor on M1 to M5 from
+the north and east. The tile's M6 to M9 straps pass over the keep-out and stay
+obstructed, so nothing of the SoC's may use M6 or above there. The SoC's wires must
+keep the kit's spacing from the keep-out's edges, which the abstract's obstructions
+give.
+
+Supply
+------
+
+The supply pins are the tile's M8 and M9 straps, 2 um wide, every 10.8 um on M8
+and every 21.6 um on M9 for each net. The abstract shows them as VDD and VSS pins.
+The tile was signed off with its supply fed from the SoC's power bumps: each rail's
+bumps stand over every second M9 strap of that rail, 43.2 um apart across the
+straps and 50 um apart along them, with the VSS bumps offset by half a pitch in both
+directions, which gives 16 VDD and 12 VSS bumps over the tile, each a 16 um pad on
+its strap. The SoC's bump plan must keep this pattern over every tile. Bumps off the
+straps, or a sparser pattern, raise the tile's drop above the figures here.
+
+The tile's limit is 3% of 0.63 V (18.9 mV) on each rail at SS, for its own drop from
+the bumps down to the cells. The drop of the SoC's grid and package up to the bumps
+comes on top of it. If the SoC holds the whole path to 3%, the tile's drop in the
+table above leaves 1.62% (10.2 mV) on VDD and 0.71% (4.5 mV) on VSS for the SoC's
+share. Otherwise the SoC budgets the two together.
+
+Power on the workload (table above) is at SS with the activity of the sign-off
+workload test, with 2.5 mW in each context macro and 5 mW in each other macro.
+
+Scan
+----
+
+Every flop is a scan flop, stitched into 16 chains from ``scan_in[i]`` to
+``scan_out[i]`` by location after placement. ``scan_en`` selects shift, and holds
+every clock gate open. Shift runs at 100 MHz (10 ns) with 4000 ps budgets on every
+port. The scan flop of the kit has only an inverted output, so a chain of odd length
+inverts. The scan chain file gives each chain's ports, its length, whether it
+inverts, and its flops from ``scan_in`` to ``scan_out``. It is traced from the
+routed netlist and checked against the stitching order.
+
+Estimates
+---------
+
+The SRAM macros have only a typical Liberty view, which serves every corner with a
+10% derate (twice the 5% of the cells). Every path through them, their power (an
+abstract figure for each macro) and their share of the IR drop are estimates, and
+so are the models' arcs that pass through them. The macros are empty in the tile's
+GDS, and layout checks treat them as black boxes.
+
+Hand-off views
+--------------
+
+The views are built from the routed layout in ``build/cgra_tile`` by
+``make views``, which reads the final stage's database and SPEF and the scan
+stitching order, and never rebuilds the layout. Those that are committed stand in
+``views/cgra_tile/``. Each has a header line that names its generator.
+
+==========================  =========  =================================================
+file                        committed  contents
+==========================  =========  =================================================
+``cgra_tile.lef``           yes        abstract: pins, obstructions with the keep-out
+                                       open on M1 to M5, M8 and M9 straps as VDD and VSS
+``cgra_tile_SS.lib``,       yes        timing models of the functional mode, one per
+``_TT.lib``, ``_FF.lib``               corner, each written alone
+``cgra_tile_func.sdc``,     yes        constraints of each mode as read on the layout
+``cgra_tile_shift.sdc``
+``cgra_tile_pins.csv``      yes        pin order: edge, order, port, layer, coordinates
+``cgra_tile_scan.txt``      yes        scan chains
+``cgra_tile.v``             no         gate netlist without fill and taps
+``cgra_tile_physical.v``    no         gate netlist with fill, taps and supply pins
+``cgra_tile_SS.spef`` etc.  no         parasitics for each corner
+``final/cgra_tile.gds``     no         layout, from ``make gds``
+==========================  =========  =================================================
+
+Each model is written in a session with only its own corner loaded, because a
+session with several corners gave the fast model the slow clock-to-output. The
+models come from a copy of the functional constraints without
+``set_driving_cell``, so that the clock port's driver is not counted into every arc.
+The SoC's own drivers apply. The kit has one set of extraction rules, so the three
+SPEF files hold the same extraction of the final stage. In the constraint files,
+the port budgets count from one register's clock pin, the one nearest the mean
+arrival at SS.
+
+==============================  ========================================================
+make target                     what it does
+==============================  ========================================================
+``views``                       builds every view into ``build/cgra_tile/views``
+``views-commit``                copies the committed views into ``views/cgra_tile``
+``views-ports``                 sets the SS model's port slack against sign-off's
+                                timing of the same layout (``VIEWS_SIGNOFF``, the output
+                                folder of ``signoff run --only timing``)
+``views-ports-bad``             the fast model against sign-off at SS, which must be
+                                refused
+``views-lef-bad``               an abstract with a pin in the keep-out, which must be
+                                refused
+==============================  ========================================================
+
+The second revision is built in ``build/cgra_tile_eco`` with the same file names,
+and its views come from the same targets with ``BUILD=build/cgra_tile_eco`` and
+``VIEWS_SDC=constraints/func_eco.sdc``, into ``views/cgra_tile_eco/``.
+
+Open
+----
+
+- The tile is not signed off yet: run 011 passed every check but a stale open-items
+  row, and the next whole run (012) is to confirm the pass and renew the figures.
+- The second revision (the I/O ECO) has no layout and no views yet.
+- The models cover timing only, with no power tables.
+- The SRAMs' figures rest on estimates, as above.
