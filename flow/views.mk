@@ -2,7 +2,8 @@
 #
 # The layout is read from $(BUILD)/final and never rebuilt here. Another layout
 # of the tile takes its own folder and functional constraints, for example
-# BUILD=build/cgra_tile_eco VIEWS_SDC=constraints/func_eco.sdc.
+# BUILD=build/cgra_tile_eco VIEWS_SDC=constraints/func_eco.sdc, and VIEWS_CHAINS
+# names the stitching order where that folder has no placement stage of its own.
 
 VIEWS_SDC       ?= $(SDC_FUNC)
 VIEWS_SHIFT_SDC ?= $(SDC_SHIFT)
