@@ -255,6 +255,23 @@ signoff: $(GDS)
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
+# worst slack of each block-transfer port group, one corner a session
+# PORT_SDC may name a copy of the functional constraints with other port budgets.
+PORT_SDC  ?= $(SDC_FUNC)
+PORT_DB   ?= $(FINAL_DB)
+PORT_SPEF_slow ?= $(BUILD)/final/$(DESIGN_TOP).spef
+PORT_SPEF_fast ?= $(BUILD)/final/$(DESIGN_TOP).spef
+PORT_DIR  ?= $(BUILD)/port_slack
+.PHONY: port-slack
+port-slack: $(FINAL_OUT)
+	@mkdir -p $(PORT_DIR)
+	for corner in slow fast; do \
+	    spef=$(PORT_SPEF_slow); test $$corner = slow || spef=$(PORT_SPEF_fast); \
+	    PORT_CORNER=$$corner PORT_DB=$(PORT_DB) PORT_SPEF=$$spef PORT_SDC=$(PORT_SDC) PORT_OUT=$(PORT_DIR)/$$corner.tsv \
+	        $(PNR_RUN) scripts/port_slack.tcl > $(PORT_DIR)/$$corner.log 2>&1 || exit 1; \
+	done
+	cat $(PORT_DIR)/slow.tsv; tail -n +2 $(PORT_DIR)/fast.tsv
+
 # equivalence of the last netlist of gpl-check with the RTL
 EQUIV_DIR = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
 export equiv_job
