@@ -249,7 +249,7 @@ check-reset-bad: $(FINAL_OUT) $(SIM_MODELS)
 SIGNOFF_CORES ?= 4
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_ARGS  ?=
-signoff: $(GDS)
+signoff: $(GDS) views
 	status=0; \
 	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
@@ -286,6 +286,8 @@ equiv: $(GPL_OUT)
 # sign-off's early checks of both modes on the placed layout
 early: $(PLACE_OUT)
 	signoff run signoff/cgra_tile.toml --early $(BUILD)/place/place.def
+
+include flow/views.mk
 
 clean-flow:
 	rm -rf $(BUILD)
