@@ -188,7 +188,7 @@ FINAL_DB  := $(BUILD)/final/$(DESIGN_TOP).odb
 FINAL_V   := $(BUILD)/final/$(DESIGN_TOP).v
 OWN_CHECKS := check-layout check-clock-tree check-scan check-reset
 BAD_CHECKS := check-floorplan-bad check-layout-bad check-clock-tree-bad check-scan-bad check-reset-bad
-.PHONY: own-checks bad-checks $(OWN_CHECKS) $(BAD_CHECKS)
+.PHONY: own-checks bad-checks scan-record scan-record-bad $(OWN_CHECKS) $(BAD_CHECKS)
 own-checks: $(OWN_CHECKS)
 bad-checks: $(BAD_CHECKS)
 
@@ -242,6 +242,16 @@ check-reset-bad: $(FINAL_OUT) $(SIM_MODELS)
 	! $(call sim_gates,reset_x_tb,$(FINAL_V) scripts/reset_x_tb.sv $(shell cat tests/cases/reset_skipped.args)) \
 	    > $(CHECK_DIR)/reset_bad.log 2>&1
 	grep -q "unknown control outputs" $(CHECK_DIR)/reset_bad.log
+
+# scan chains with their clock domains, from the chain view and the clock tree
+scan-record: check-clock-tree $(BUILD)/views/$(DESIGN_TOP)_scan.txt
+	python3 scripts/scan_record.py $(BUILD)/views/$(DESIGN_TOP)_scan.txt $(CHECK_DIR)/clock_latency.tsv | tee $(CHECK_DIR)/scan_record.tsv
+
+# A chain whose length disagrees with its list, or with a flop of no domain, is refused.
+scan-record-bad:
+	@mkdir -p $(CHECK_DIR)
+	! python3 scripts/scan_record.py tests/cases/scan_record_bad.txt tests/cases/clock_tree_bad.tsv 2> $(CHECK_DIR)/scan_record_bad.txt
+	grep -q "2 flops listed, 3 stated" $(CHECK_DIR)/scan_record_bad.txt
 
 # whole sign-off
 # Sign-off and every own check run, whatever fails first, and the target fails
