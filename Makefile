@@ -187,7 +187,7 @@ CHECK_DIR := $(BUILD)/checks
 FINAL_DB  := $(BUILD)/final/$(DESIGN_TOP).odb
 FINAL_V   := $(BUILD)/final/$(DESIGN_TOP).v
 OWN_CHECKS := check-layout check-clock-tree check-scan check-reset
-BAD_CHECKS := check-floorplan-bad check-layout-bad check-clock-tree-bad check-scan-bad check-reset-bad
+BAD_CHECKS := check-floorplan-bad check-layout-bad check-clock-tree-bad check-scan-bad check-reset-bad scan-record-bad
 .PHONY: own-checks bad-checks scan-record scan-record-bad $(OWN_CHECKS) $(BAD_CHECKS)
 own-checks: $(OWN_CHECKS)
 bad-checks: $(BAD_CHECKS)
