@@ -174,7 +174,9 @@ Resets at the ports
 ``rst_n`` alone leaves the AXI4-Lite channels up. The core's two reset stages move
 on the core edges half-way between clk_axi edges, so that the registered readies can
 fall at a clk_axi edge before the core enters reset. In the table ``s`` is the edge
-at which ``rst_n`` is first sampled low, for a one-cycle pulse.
+at which ``rst_n`` is first sampled low, for a one-cycle pulse. A ready that rises at
+edge ``e`` is high from the next edge on, so the first transfer after the reset is
+taken at the channel's next edge after ``e``, provided the sender holds valid then.
 
 ==============================  =====================  =====================
 event                           ``s`` is a clk_axi     ``s`` is a mid edge
@@ -191,21 +193,34 @@ both stages released            s + 5                  s + 6
 readies high                    s + 6                  s + 7
 ==============================  =====================  =====================
 
-For a longer pulse, with ``h`` the first edge at which ``rst_n`` is sampled high
-again, both stages are released at ``h + 3`` if ``h`` is a clk_axi edge and at
-``h + 2`` otherwise, and the core stays in reset for at least two cycles. After the
-release the first block-transfer beat can be taken two cycles later and the first
-AXI4-Lite transfer three cycles later. A request that is performed while the core is
-in reset gets SLVERR with no effect (read data 0). The block-transfer port drops its
-accepted but unperformed beats and its owed responses in reset, so a response valid
-can fall without a transfer. ``aclk_phase`` must toggle for a core reset to take
-effect, and ``s_axi_aresetn`` must be applied at power-up.
+For a longer pulse the core stays in reset for at least two cycles. Its release is
+counted from ``h``, the first edge at which ``rst_n`` is sampled high again, and a
+sender that holds valid from ``h`` on has its first transfer taken at exactly the edge
+in the table.
+
+==============================  =====================  =====================
+event                           ``h`` is a clk_axi     ``h`` is a mid edge
+                                edge
+==============================  =====================  =====================
+both stages released            h + 3                  h + 2
+readies high                    h + 4                  h + 3
+first block-transfer beat       h + 5                  h + 4
+taken
+first AXI4-Lite transfer taken  h + 6                  h + 5
+==============================  =====================  =====================
+
+A request that is performed while the core is in reset gets SLVERR with no effect
+(read data 0). The block-transfer port drops its accepted but unperformed beats and
+its owed responses in reset, so a response valid can fall without a transfer.
+``aclk_phase`` must toggle for a core reset to take effect, and ``s_axi_aresetn``
+must be applied at power-up.
 
 ``s_axi_aresetn`` alone, counted in clk_axi edges: sampled low at A0, the readies fall
 at A1, the channel logic is in reset from A2 and performs no access, and at A3 the
 buffers, B valid and R valid are dropped. Sampled high at F0, the channel logic leaves
-reset at F1, the readies rise at F2 and the first transfer can be taken at F3. The
-core keeps running, and an access already performed keeps its effect.
+reset at F1, the readies rise at F2, and a request held valid from F0 on is taken at
+F3, six core cycles after F0. The core keeps running, and an access already performed
+keeps its effect.
 
 AXI4-Lite details
 ~~~~~~~~~~~~~~~~~
