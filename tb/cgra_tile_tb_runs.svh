@@ -19,9 +19,30 @@
     if (axi_mon.s_axi_arvalid && !axi_mon.s_axi_arready) ar_waits++;
   end
 
+  // one way in which the block-transfer port may have performed the accepted beats
+  typedef struct {
+    int performed;
+    bit denied;
+    bit write_ready;
+    bit read_ready;
+    int write_count;
+    int read_count;
+    bit write_full;
+    bit read_full;
+    bit write_held;
+    bit read_held;
+  } port_state_t;
+
   // reset scenarios
   realtime released_at = 0.0;
+  int released_mid = 0;
   bit traffic_stop = 1'b0;
+
+  // First transfers after a reset, in core cycles from the edge that samples the release. Both rst_n figures are
+  // one cycle less when that edge falls between SoC edges.
+  localparam int BEAT_AFTER_RST_N = 5;
+  localparam int AXI_AFTER_RST_N = 6;
+  localparam int AXI_AFTER_ARESETN = 6;
 
   class tile_test extends case_runner;
 
@@ -147,6 +168,36 @@
       run_case("array_ops");
       run_case("array_units");
       case_with_bursts("array_funcs");
+      case_with_parked_addresses("array_units");
+      case_with_full_buffers("array_funcs");
+    endtask
+
+    // While the array runs, both request addresses move over the context words of every pair in every cycle with
+    // their valids low. An address without its valid must leave the context memories to the array, so the case
+    // ends with exact counters and no stall.
+    task case_with_parked_addresses(input string name);
+      bit parking = 1'b1;
+
+      case_read(name);
+      case_send();
+      axi_sync();
+      fork
+        begin
+          case_start();
+          wait_done(case_info[5], {"case ", name, " with parked addresses"});
+          parking = 1'b0;
+        end
+        while (parking) begin
+          drive.bt_rd_req_addr = 16'h2000 + 16'($urandom_range(512 * (ARRAY_ROWS + 1) - 1, 0));
+          drive.bt_wr_addr = 16'h2000 + 16'($urandom_range(512 * (ARRAY_ROWS + 1) - 1, 0));
+          core_step();
+        end
+      join
+      case_counters();
+      case_compare_counters();
+      case_check_memory();
+      axi_sync();
+      case_clear();
     endtask
 
     // Back-to-back beats and read requests on spare words at once, while a case stores to every bank in nearly
@@ -409,6 +460,194 @@
       bt_rsp_mode = READY_ALWAYS;
       foreach (values[i]) bt_expect(spare[i + 1], values[i], "beat written behind held reads");
     endtask
+
+    task case_with_full_buffers(input string name);
+      logic [15:0] spare[$];
+
+      case_read(name);
+      spare_words(6, spare);
+      case_send();
+      axi_sync();
+      case_start();
+      wait_array_mode();
+      bt_full_buffers(spare, 48);
+      if (core_mon.done) fail($sformatf("case %s ended before its full-buffer burst was done", name));
+      axi_sync();
+      wait_done(case_info[5], {"case ", name});
+      case_counters();
+      case_compare_unstalled();
+      case_check_memory();
+      axi_sync();
+      case_clear();
+    endtask
+
+    // Read requests are offered at every edge and write beats in pairs with two idle edges between, while the
+    // array stores and the responses are held back at first. The reads get ahead of each pair in the order of
+    // acceptance, and a scratchpad beat may wait one cycle behind a store's merged write, so both buffers fill and
+    // stay full for a cycle. The bench follows every way in which the port may have performed the beats, one per
+    // cycle in the order of acceptance, and keeps those that explain the readies seen at each edge under the
+    // rule of the interface document. The read ready also falls once a request at the next edge could make five
+    // outstanding, where a request at this edge counts whenever the ready is high now, since the tile cannot see
+    // it yet. Each read must return the word as left by every write accepted before it.
+    task bt_full_buffers(input logic [15:0] words[$], input int count);
+      logic [63:0] contents [logic [15:0]];
+      logic [15:0] write_addr[$];
+      logic [63:0] write_data[$];
+      logic [15:0] read_addr[$];
+      logic [63:0] expected[$];
+      bit beat_is_read[$];
+      port_state_t states[$];
+      int unsigned first;
+      int writes = 0;
+      int reads = 0;
+      int delivered = 0;
+      int write_gap = 0;
+      bit explained = 1'b1;
+
+      // known words and an empty port
+      foreach (words[i]) begin
+        contents[words[i]] = {$urandom, $urandom};
+        bt_write_ok(words[i], contents[words[i]]);
+      end
+      repeat (8) core_step();
+
+      for (int i = 0; i < count; i++) begin
+        write_addr.push_back(words[$urandom_range(words.size() - 1, 0)]);
+        write_data.push_back({$urandom, $urandom});
+        read_addr.push_back(words[$urandom_range(words.size() - 1, 0)]);
+      end
+      states.push_back('{0, 1'b0, 1'b1, 1'b1, 0, 0, 1'b0, 1'b0, 1'b0, 1'b0});
+      first = bt_tag_next;
+      drive.bt_wr_addr = write_addr[0];
+      drive.bt_wr_data = write_data[0];
+      drive.bt_wr_valid = 1'b1;
+      drive.bt_rd_req_addr = read_addr[0];
+      drive.bt_rd_req_valid = 1'b1;
+      bt_rsp_mode = READY_LOW;
+
+      for (int n = 0; n < 1000 && (writes < count || reads < count); n++) begin
+        bit write_ready;
+        bit read_ready;
+        bit read_room;
+        port_state_t next[$];
+
+        if (n == 24) bt_rsp_mode = READY_TOGGLE;
+        core_step();
+        write_ready = core_mon.bt_wr_ready;
+        read_ready = core_mon.bt_rd_req_ready;
+        if (core_mon.bt_rd_rsp_valid && core_mon.bt_rd_rsp_ready) delivered++;
+        read_room = reads - delivered + int'(read_ready) <= 3;
+
+        // the ways that explain these readies, and the readies each gives for the next edge
+        foreach (states[i]) begin
+          port_state_t state = states[i];
+
+          if (state.write_ready == write_ready && state.read_ready == read_ready) begin
+            state.write_count = 0;
+            state.read_count = 0;
+            for (int k = state.performed; k < beat_is_read.size(); k++)
+              if (beat_is_read[k]) state.read_count++;
+              else state.write_count++;
+            state.write_ready = state.write_count == 0 || (state.write_count == 1 && !write_ready);
+            state.read_ready = (state.read_count == 0 || (state.read_count == 1 && !read_ready)) && read_room;
+            next.push_back(state);
+          end
+        end
+        if (explained && next.size() == 0) begin
+          fail($sformatf("full buffers, edge %0d: readies %b (write) and %b (read) fit no order of beats", n,
+                         write_ready, read_ready));
+          explained = 1'b0;
+        end
+        states = next;
+
+        // transfers at this edge, the write first
+        if (core_mon.bt_wr_valid && write_ready) begin
+          contents[write_addr[writes]] = write_data[writes];
+          beat_is_read.push_back(1'b0);
+          writes++;
+          drive.bt_wr_valid = 1'b0;
+          drive.bt_wr_addr = write_addr[writes % count];
+          drive.bt_wr_data = write_data[writes % count];
+          write_gap = writes % 2 == 0 ? 2 : 0;
+        end else if (write_gap > 0) begin
+          write_gap--;
+        end
+        if (write_gap == 0 && writes < count) drive.bt_wr_valid = 1'b1;
+        if (core_mon.bt_rd_req_valid && read_ready) begin
+          expected.push_back(contents[read_addr[reads]]);
+          beat_is_read.push_back(1'b1);
+          reads++;
+          bt_tag_next++;
+          drive.bt_rd_req_valid = reads < count;
+          drive.bt_rd_req_addr = read_addr[reads % count];
+        end
+
+        // the beat of this cycle, which a merged write may hold back for one cycle
+        next.delete();
+        foreach (states[i]) begin
+          port_state_t state = states[i];
+
+          if (state.performed < beat_is_read.size()) begin
+            bit head_read = beat_is_read[state.performed];
+
+            if (!state.denied) begin
+              state.denied = 1'b1;
+              state.write_held |= state.write_count == 2;
+              state.read_held |= state.read_count == 2;
+              add_port_state(next, state);
+              state = states[i];
+            end
+            state.write_full |= !head_read && state.write_count == 2;
+            state.read_full |= head_read && state.read_count == 2;
+            state.write_held |= head_read && state.write_count == 2;
+            state.read_held |= !head_read && state.read_count == 2;
+            state.performed++;
+          end
+          state.denied = 1'b0;
+          add_port_state(next, state);
+        end
+        states = next;
+      end
+      drive.bt_wr_valid = 1'b0;
+      drive.bt_rd_req_valid = 1'b0;
+      if (writes != count || reads != count)
+        fail($sformatf("full buffers: %0d writes and %0d reads taken of %0d each", writes, reads, count));
+
+      // Both buffers must have been full on every way that is left.
+      if (explained && states.size() != 0) begin
+        bit both_full = 1'b1;
+
+        foreach (states[i])
+          both_full &= states[i].write_full && states[i].read_full && states[i].write_held && states[i].read_held;
+        if (!both_full) fail("full buffers: the readies do not show both buffers full, held and emptied");
+      end
+
+      bt_rsp_mode = READY_ALWAYS;
+      foreach (expected[i]) begin
+        logic [63:0] data;
+        bit ok;
+
+        bt_answer(first + i, data, ok);
+        if (ok && data !== expected[i])
+          fail($sformatf("full buffers: read %0d of 0x%04h returned 0x%016h, expected 0x%016h", i, read_addr[i],
+                         data, expected[i]));
+      end
+      foreach (words[i]) bt_expect(words[i], contents[words[i]], "word after the full buffers");
+    endtask
+
+    // Ways that lead to one state merge, and a full buffer counts only if it was full on each of them.
+    function void add_port_state(ref port_state_t states[$], input port_state_t state);
+      foreach (states[i])
+        if (states[i].performed == state.performed && states[i].denied == state.denied &&
+            states[i].write_ready == state.write_ready && states[i].read_ready == state.read_ready) begin
+          states[i].write_full &= state.write_full;
+          states[i].read_full &= state.read_full;
+          states[i].write_held &= state.write_held;
+          states[i].read_held &= state.read_held;
+          return;
+        end
+      states.push_back(state);
+    endfunction
 
     // addresses outside the map, and context units that are not built
     task bt_map_edges();
@@ -783,21 +1022,28 @@
       drive.rst_n = 1'b1;
       core_step();
       released_at = $realtime;
+      released_mid = core_mon.soc_aclk;
       bt_forget();
       bt_abort = 1'b0;
     endtask
 
-    // Counted from the edge that first samples rst_n high, the stages let go within three cycles, a beat can be
-    // taken two cycles after that and an AXI4-Lite transfer three.
+    function int cycles_after_release(realtime taken);
+      return $rtoi((taken - released_at) / period_ns + 0.5);
+    endfunction
+
+    task expect_taken(input string what, input realtime taken, input int cycles);
+      if (cycles_after_release(taken) != cycles)
+        fail($sformatf("%s was taken %0d cycles after the release was sampled, not %0d (mid %0d)", what,
+                       cycles_after_release(taken), cycles, released_mid));
+    endtask
+
     task beat_after_core_reset(input logic [15:0] word, input logic [63:0] beat);
       int gap_max = bt_gap_max;
 
       bt_gap_max = 0;
       bt_write_ok(word, beat);
       bt_gap_max = gap_max;
-      if (bt_wr_taken_at - released_at > 5.5 * period_ns)
-        fail($sformatf("the first beat after rst_n was taken %0.1f cycles after release",
-                       (bt_wr_taken_at - released_at) / period_ns));
+      expect_taken("the first beat after rst_n", bt_wr_taken_at, BEAT_AFTER_RST_N - released_mid);
     endtask
 
     // an AXI4-Lite write and a block-transfer beat offered together as soon as rst_n is sampled high
@@ -813,9 +1059,8 @@
           axi_write(REG_SCRATCH, value, 4'hF, AW_WITH_W, resp);
         end
       join
-      if (aw_taken_at - released_at > 6.5 * period_ns || w_taken_at - released_at > 6.5 * period_ns)
-        fail($sformatf("the first AXI4-Lite write after rst_n was taken %0.1f cycles after release",
-                       (aw_taken_at - released_at) / period_ns));
+      expect_taken("AW of the first AXI4-Lite write after rst_n", aw_taken_at, AXI_AFTER_RST_N - released_mid);
+      expect_taken("W of the first AXI4-Lite write after rst_n", w_taken_at, AXI_AFTER_RST_N - released_mid);
       if (resp !== OKAY) fail($sformatf("the first AXI4-Lite write after rst_n answered %b", resp));
       axi_sync();
       expect_reg(REG_SCRATCH, value);
@@ -989,9 +1234,7 @@
             fail($sformatf("STATUS read during rst_n answered %b", resp));
           if (traffic_stop && ar_taken_at > released_at) begin
             first_read_seen = 1'b1;
-            if (ar_taken_at - released_at > 6.5 * period_ns)
-              fail($sformatf("the first read after rst_n was taken %0.1f cycles after release",
-                             (ar_taken_at - released_at) / period_ns));
+            expect_taken("the first read after rst_n", ar_taken_at, AXI_AFTER_RST_N - released_mid);
             if (resp !== OKAY || status[3:0] !== 4'h0)
               fail($sformatf("the first read after rst_n returned STATUS 0x%08h with %b", status, resp));
           end
@@ -1071,7 +1314,7 @@
       drive.s_axi_arvalid = 1'b0;
     endtask
 
-    // Valids go up as the tile first samples s_axi_aresetn high, and the first transfer comes three SoC edges later.
+    // Valids go up as the tile first samples s_axi_aresetn high.
     task axi_reset_release();
       drive.s_axi_aresetn = 1'b1;
       axi_step();
@@ -1089,9 +1332,9 @@
         axi_write(REG_SCRATCH, value, 4'hF, AW_WITH_W, write_resp);
         axi_read(REG_ENTRY, data, read_resp);
       join
-      if (aw_taken_at - released_at > 6.5 * period_ns || ar_taken_at - released_at > 6.5 * period_ns)
-        fail($sformatf("the first accesses after s_axi_aresetn were taken %0.1f and %0.1f cycles after release",
-                       (aw_taken_at - released_at) / period_ns, (ar_taken_at - released_at) / period_ns));
+      expect_taken("AW of the first write after s_axi_aresetn", aw_taken_at, AXI_AFTER_ARESETN);
+      expect_taken("W of the first write after s_axi_aresetn", w_taken_at, AXI_AFTER_ARESETN);
+      expect_taken("AR of the first read after s_axi_aresetn", ar_taken_at, AXI_AFTER_ARESETN);
       if (write_resp !== OKAY || read_resp !== OKAY)
         fail($sformatf("the first accesses after s_axi_aresetn answered %b and %b", write_resp, read_resp));
       if ((data & 32'h1FF) !== (kept & 32'h1FF))
