@@ -23,20 +23,24 @@ add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 21.6 -offset 
 
 # The default via arrays between M6 and M7 and between M8 and M9 break the via
 # spacing rules of the kit, so these connections get an explicit cut pitch.
+# The deck marks every V5 and V7 cut that does not reach the end of its M6 or M8
+# strap, which is every cut of a strap crossing, so these arrays keep only the
+# rows that the drop needs: two of V5 and four of V7 (of eight and 26).
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M5 M6} -max_rows 2
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
-add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M7 M8} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid
 # The memories bring their supply on M4 bars, which M5 straps over each macro
-# pick up and hand to the core grid's M6.
+# pick up and hand to the core grid's M6. Their V5 arrays keep four rows of eight,
+# since the macros draw most of the tile's current through them.
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram_256x64 fakeram7_256x32} \
     -halo 0.5 -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M5 M6} -max_rows 4
 
 pdngen
