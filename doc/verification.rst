@@ -32,7 +32,10 @@ run                                    what it covers
                                        loads of one slot queued across a stall
 ``test=array``                         array_ops, array_units, array_funcs: every source,
                                        local entry, capture and function in every unit,
-                                       r28 to r31, sequencing
+                                       r28 to r31, sequencing; array_units again with
+                                       both request addresses on context words and
+                                       their valids low; array_funcs again with both
+                                       block-transfer buffers full
 ``test=bt_traffic`` (two seeds and     block-transfer traffic and back-to-back bursts
 phases)                                during fir, late instruction and context words
                                        used from their next read on (bt_late)
@@ -40,45 +43,77 @@ phases)                                during fir, late instruction and context 
                                        order, ready toggling, STATUS set against clear
 ``test=rst_core`` (both phases)        ``rst_n`` alone in mid-traffic, during a kernel,
                                        as a one-cycle pulse, with loads in flight; the
-                                       stage timing of the interface document; an access
-                                       in the first cycle after reset
+                                       stage timing of the interface document; the
+                                       first beat and the first AXI4-Lite transfer at
+                                       their exact edges after the release
 ``test=rst_axi`` (both phases)         ``s_axi_aresetn`` alone in mid-traffic and during
-                                       a kernel; an access in the first cycle after it
+                                       a kernel; the first transfers at F3
 =====================================  ==================================================
 
 An assertion in every run requires each AXI4-Lite output of the tile to change only
 at an edge of the SoC's own AXI4-Lite clock, which catches a tile clock one core
 cycle off the SoC's. The twelve runs take under a second together in Verilator.
 
+Three of the cases above work differently from the rest.
+
+- While array_units runs, both request addresses of the block-transfer port move to
+  a random context word in every cycle with their valids low. An address without its
+  valid must not take a context memory from the array, so the case must end with the
+  model's exact counters and results. A port whose context request followed the
+  address alone fails here on OPS.
+- While array_funcs stores, read requests are offered at every edge and write beats
+  in pairs with two idle edges between, with the response channel held low for the
+  first 24 edges. The reads get ahead of each pair, and a scratchpad beat can wait a
+  cycle behind a store's merged write, so both two-entry buffers fill and stay full
+  for a cycle. The bench cannot see the merged writes, so it follows every order in
+  which the port may have performed the beats and keeps those that explain the
+  readies seen at each edge. A ready that no order explains is a failure, and so is a
+  run in which some remaining order never had both buffers full. Every read must
+  return the word as left by the writes accepted before it.
+- The first block-transfer beat and AXI4-Lite transfer after a reset are expected
+  at exactly the edges of the interface document (Resets at the ports): ``h + 5`` and
+  ``h + 6`` when ``h`` is a clk_axi edge, one cycle earlier otherwise, and F3 after
+  ``s_axi_aresetn``. In a scratch copy of the bench with any one of the three
+  expected values moved by one cycle, ``test=rst_core`` or ``test=rst_axi`` failed.
+
+Two scratch versions of the port with a changed ready were also run against the
+burst: a write ready that waits for an empty buffer, and a read ready that allows
+only three outstanding reads. Both failed the ready check within ten edges.
+
 Figures
 -------
 
 The figures below are from ``signoff run signoff/cgra_tile.toml --only
-lock,design,bench,coverage,mutants -j 4`` at commit 29b0db9.
+design,bench,coverage,mutants -j 4`` at commit 884d1ba (run folder
+``build/bench_so``). The lock group passed on its own at the same commit.
 
 ===========================  ===========================================
 figure                       value
 ===========================  ===========================================
 operations per cycle         10.597 (chest), sad 11.000, fir 11.098
 lines                        100% (665 of 665)
-branches                     99.43% (347 of 349)
-mutants, all                 29 of 30 caught
+branches                     100% (349 of 349)
+mutants, all                 30 of 30 caught
 mutants, control logic       20 of 20 caught
 ===========================  ===========================================
+
+The mutant that survived at commit 29b0db9, ``u_bt.bt_mem_req`` stuck at 1 in the
+context memories' request, is caught by ``test=array``. The two branches left then,
+the full write and read buffers of the block-transfer port holding their second entry,
+are reached by the full-buffer burst.
 
 Known weaknesses
 ----------------
 
-- One mutant of that draw survives: ``u_bt.bt_mem_req`` stuck at 1 in the
-  context memories' block-transfer request (``rtl/cgra_tile.sv``, the term
-  ``bt_mem_req && bt_mem_sel``). Its condition was seen held for 58 cycles during an
-  array loop with no change at any output. The proof was undecided, so it is not
-  shown to be harmless.
-- Two branches stay unreached: the "buffer full" arms of the block-transfer write
-  and request channels (``rtl/bt_port.sv``, lines 134 and 166). Back-to-back beats
-  while the banks are busy did not fill the buffers.
-- The bench allows 6.5 cycles for the first AXI4-Lite access after reset (6 seen)
-  and 5.5 cycles for the first block-transfer beat (4 seen), so a one-cycle slip
-  there would pass.
 - The block-transfer port and AXI4-Lite traffic are not in the reference model; the
   bench checks them against the interface document directly.
+- The full-buffer check allows every scratchpad beat to wait one cycle, because the
+  bench cannot see the stores' merged writes. A port that lost a cycle on a beat for
+  another reason passes as long as the readies still fit some order.
+- The interface document gives the read-request limit only as four outstanding
+  reads. The bench takes it in the one form that registered readies allow: the ready
+  for the next edge is high only if a request there would leave at most four
+  outstanding, counting a request at this edge whenever the ready is high now. The
+  document should state that rule, with its edges.
+- The first transfers after a one-cycle ``rst_n`` pulse are not timed; only the
+  readies are checked edge by edge.
