@@ -157,3 +157,79 @@ Second round
        the first AXI4-Lite edge, and the core enters reset one AXI4-Lite period
        later; requests taken while the core is in reset get SLVERR.
      - ``test=rst_core`` at both phases and with a one-cycle pulse
+
+Closure review
+--------------
+
+After run 011 the runs, the README, the specification, the constraints, the flow
+and the pictures were read again for what a hand-off would not accept. Each case
+below has its run or test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - No whole run on the committed state read SIGNOFF PASS, and the README's
+       table took its figures from runs 007, 008 and 010 on four commits.
+     - high
+     - The tile is rebuilt from a clean checkout with an empty build folder and
+       judged by one whole run with ``--record``; the README's table comes from
+       that run and the own checks on the same layout.
+     - run 012 (clean rebuild of the run 011 state), run 014 (the committed head)
+   * - C2
+     - The deck's markers in rules that stock blocks break rose from 40,988
+       (run 008) to 90,706 (run 011). The new grid's V5 and V7 via arrays
+       (8 x 2 cuts per M5-M6 crossing, 26 x 7 per M7-M8 crossing) gave 49,000 of
+       them, since the deck marks every such cut off a strap end.
+     - medium
+     - M5-M6 arrays cut to 2 rows in the core and 4 over the SRAMs, M7-M8 arrays
+       to 4 rows; strap widths and pitches unchanged.
+     - grid-only deck runs before and after, and run 014 (markers and IR drop)
+   * - C3
+     - The central file sits in the array tiers (x 50 to 75 um), 40 to 60 um
+       south of the top row, and the slots are not beside their context macros.
+     - medium
+     - Four floorplans at global route: context macros in pairs gain 59 ps on the
+       loop but fail the context-to-operand path by 66.6 ps and raise congestion;
+       a central-file region fails as in run 006. The base floorplan stays.
+     - run 013; loop paths keep +40.7 ps at SS on the routed layout
+   * - C4
+     - The base had never been timed with the second revision's port budgets of
+       578 ps, which the write channel must meet with its base layout.
+     - high
+     - Timed with every ``bt_*`` port at 578 ps: the write channel meets it
+       (write inputs +204.0 ps, ``bt_wr_ready`` +77.5 ps at SS). Only
+       ``bt_rd_rsp_ready`` misses (-29.6 ps), on the read channel's north route,
+       which the revision replaces.
+     - run 012 (``make port-slack`` with a 578 ps copy of the constraints)
+   * - C5
+     - One mutant survived (``bt_mem_req`` stuck in the context memories'
+       request), two buffer-full branches of ``bt_port`` were never reached, and
+       the reset bounds allowed half a cycle of slip.
+     - medium
+     - The mutant is not equivalent: request addresses on context words with
+       valids low during an array run kill it. A burst against stores with
+       ``bt_rd_rsp_ready`` low fills both buffers. The interface states the exact
+       reset latencies and the bench expects them.
+     - ``test=array``, ``test=rst_core``, ``test=rst_axi``; coverage 100% and
+       100%, mutants 30 of 30
+   * - C6
+     - The committed pictures showed only macros and the clock tree of the routed
+       tile.
+     - low
+     - A placement picture coloured by unit and the global route's congestion map
+       are committed, with the cause of the overflow over the macro columns.
+     - ``make picture-units``, ``make picture-congestion``; run 013
+   * - C7
+     - The scan chains were not listed for the top.
+     - low
+     - The chain view and ``make scan-record`` list each chain's ports, length,
+       inversion and its ``clk`` and ``clk_axi`` flops; shift hold between the
+       two is timed in the shift mode.
+     - run 012 record; ``views/cgra_tile/cgra_tile_scan.txt``
