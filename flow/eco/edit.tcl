@@ -88,8 +88,8 @@ proc repeater_kind {inst} {
 proc path_row {table port direction role iterm kind} {
     set inst [$iterm getInst]
     set box [$inst getBBox]
-    set in_net [pin_net $inst in]
-    set out_net [pin_net $inst out]
+    set in_net [expr {$role eq "load" ? [$iterm getNet] : [pin_net $inst in]}]
+    set out_net [expr {$role eq "driver" ? [$iterm getNet] : [pin_net $inst out]}]
     puts $table [join [list $port $direction $role [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
         [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]] \
         [um [expr {[$box xMax] - [$box xMin]}]] \
