@@ -11,3 +11,4 @@ date,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 2026-12-20,010-freeze-signoff,7bf7a50,signoff,47.9,0.0,13.1,0,36,,whole sign-off at 161 x 191 um with the bump feed and the denser grid: IR 1.52% VDD and 2.45% VSS; DRC M7.W.2 36 markers from 1.0 um M7 grid straps; every other check passes
 2026-12-20,011-grid-m7-width,19efda0,signoff,29.7,0.0,13.3,0,0,18418,all 27 judged checks and every own check pass; only the stale pending row of M7.W.2 fails; IR 1.38% VDD and 2.29% VSS fed at the bumps; SLVT 18.6%; clk 34.5 ps skew and 259.0 ps insertion at SS; 57 min and 9.2 GB
 2026-12-20,013-central-file-pairs,19efda0 plus floorplan variants,grt,-4.4,-4.4,10.2,0.019,,,base at global route; context macros in pairs: loop +47.9 ps against -11.5 ps but WNS -66.6 ps TNS -758 ps and 2.9% of the die over 100% at first route; three central-file regions worse on all three; base floorplan kept
+2026-12-20,012-clean-signoff,71ff137,signoff,29.7,0.0,13.3,0,0,18418,clean clone with an empty build folder: SIGNOFF PASS and every own check; final DEF byte-equal to run 011; IR 2.29% worse rail; 90706 stock-class DRC markers; with bt ports at 578 ps only bt_rd_rsp_ready misses (-29.6 ps) and the write channel keeps +77.5 ps
