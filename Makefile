@@ -298,6 +298,7 @@ early: $(PLACE_OUT)
 	signoff run signoff/cgra_tile.toml --early $(BUILD)/place/place.def
 
 include flow/views.mk
+include flow/eco.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -535,6 +535,12 @@ grid, because the bump feed leaves most of the drop in spreading the current fro
 M9 down to M6 (runs 009). Each SRAM has its own M5 straps
 over it, joined to its M4 pins. The keep-out has no rails and no M1 to M5 shapes.
 
+The via arrays between the straps are kept short on purpose. The deck marks every
+V5 and V7 cut that does not touch a strap end, so a full array at each M5-M6 and
+M7-M8 crossing added about 49,000 markers in rules that stock blocks also break.
+The M5-M6 arrays have at most 2 rows of cuts in the core and 4 over the SRAMs, and
+the M7-M8 arrays at most 4 rows, at a cost of about 0.15 points of drop (run 014).
+
 The SoC supplies the tile from its power bumps. We take the bumps of each rail to sit
 over every second M9 strap of that rail, 43.2 um apart across the straps and 50 um
 apart along them, with the VSS bumps offset by half a pitch in both directions. That

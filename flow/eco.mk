@@ -48,7 +48,7 @@ ECO_ENV   := SDC_FUNC=$(SDC_FUNC_ECO) PIN_ORDER_ECO=$(PIN_ORDER_ECO) ECO_SETUP_T
 # command line gives the base's stages.
 $(ECO_GRT) $(ECO_ROUTE) $(ECO_FINAL) check-eco-clock-tree: override PNR_THREADS := $(ECO_THREADS)
 
-.PHONY: eco eco-grt signoff-eco eco-checks check-eco-layout check-eco-clock-tree check-eco-scan \
+.PHONY: eco eco-grt signoff-eco eco-checks eco-except check-eco-except check-eco-except-bad views-eco views-eco-commit check-eco-layout check-eco-clock-tree check-eco-scan \
         check-eco-reset check-port-budget check-port-budget-bad check-clock-change-bad
 eco: $(ECO_GDS)
 eco-grt: $(ECO_GRT)
@@ -95,14 +95,40 @@ $(ECO_GDS): $(ECO_FINAL)
 # if any of them did.
 SIGNOFF_ECO_OUT  ?= build/signoff/cgra_tile_eco
 SIGNOFF_ECO_ARGS ?=
-ECO_OWN_CHECKS := check-eco-layout check-eco-clock-tree check-eco-scan check-eco-reset check-port-budget
-signoff-eco: $(ECO_GDS)
+ECO_OWN_CHECKS := check-eco-except check-eco-layout check-eco-clock-tree check-eco-scan check-eco-reset check-port-budget
+signoff-eco: $(ECO_GDS) views-eco
 	status=0; \
 	signoff run signoff/cgra_tile_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ECO_ARGS) || status=1; \
 	for check in $(ECO_OWN_CHECKS); do $(MAKE) --no-print-directory -f Makefile -f flow/eco.mk $$check || status=1; done; \
 	exit $$status
 
 eco-checks: $(ECO_OWN_CHECKS)
+
+# The [frozen] except list names the cells that this base's ECO removes, and
+# instance names follow the base's build, so the list is written from the ECO's
+# own plan and checked before sign-off.
+ECO_EXCEPT := $(ECO_BUILD)/eco_edit/except.toml
+eco-except: $(ECO_GRT)
+	python3 flow/eco/except_sync.py signoff/cgra_tile_eco.toml $(ECO_EXCEPT)
+
+check-eco-except: $(ECO_GRT)
+	python3 flow/eco/except_sync.py --check signoff/cgra_tile_eco.toml $(ECO_EXCEPT)
+
+# A configuration that lost one removed cell from its list must be refused.
+check-eco-except-bad: $(ECO_GRT)
+	@mkdir -p $(ECO_CHECKS)
+	sed '0,/^except = \["[^"]*", /s//except = [/' signoff/cgra_tile_eco.toml > $(ECO_CHECKS)/except_bad.toml
+	! python3 flow/eco/except_sync.py --check $(ECO_CHECKS)/except_bad.toml $(ECO_EXCEPT) 2> $(ECO_CHECKS)/except_bad.txt
+	grep -q "1 removed cells not listed" $(ECO_CHECKS)/except_bad.txt
+
+# hand-off views of the revision, by the base's recipe on the revision's layout
+views-eco: $(ECO_GDS)
+	$(MAKE) --no-print-directory -f Makefile views BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) VIEWS_NAME=cgra_tile_eco \
+	    VIEWS_LAYOUT=$(ECO_BUILD)/eco_final/$(DESIGN_TOP) VIEWS_SDC=$(SDC_FUNC_ECO) VIEWS_CHAINS=$(ECO_BASE)/gpl/chains.txt
+
+views-eco-commit: $(ECO_GDS)
+	$(MAKE) --no-print-directory -f Makefile views-commit BUILD=$(ECO_BUILD) ECO_BASE=$(ECO_BASE) VIEWS_NAME=cgra_tile_eco \
+	    VIEWS_LAYOUT=$(ECO_BUILD)/eco_final/$(DESIGN_TOP) VIEWS_SDC=$(SDC_FUNC_ECO) VIEWS_CHAINS=$(ECO_BASE)/gpl/chains.txt
 
 # pin order at the new edge, keep-out and routing layers
 check-eco-layout: $(ECO_FINAL)
