@@ -251,3 +251,34 @@ west to east: the write channel (``bt_wr_valid``, ``bt_wr_ready``, ``bt_wr_addr`
 The west edge holds AXI4-Lite, then ``done``, ``irq``, ``aclk_phase``, ``clk`` and
 ``rst_n``, north to south. The south edge holds ``scan_en``, ``scan_in`` and
 ``scan_out``, west to east. The east edge has no pins in the first revision.
+
+Second revision
+~~~~~~~~~~~~~~~
+
+The second revision of the tile (``cgra_tile_eco``, December 20, 2026) moves the read
+channel's 84 pins to the south half of the east edge, where its port registers
+already stand, and raises the input and output delays of both block-transfer channels
+from 445 ps to 578 ps (52% of the 1111 ps period). ``flow/pins_eco.csv`` is its pin
+order. The read channel keeps the router's order as one sequence and now runs from
+north to south, each bus from its high bit to its low bit, with the pins about 1 um
+apart on M4. Every other pin keeps the place it has in the base, so the write channel
+stays on the north edge and the places that the read channel left there stay empty.
+AXI4-Lite, ``done``, ``irq``, the clock, the resets, ``aclk_phase`` and scan are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - base
+     - second revision
+   * - ``bt_wr_valid``, ``bt_wr_ready``, ``bt_wr_addr``, ``bt_wr_data``
+     - north edge, west to east, x = 4.4 to 67.4 um
+     - unchanged
+   * - ``bt_rd_req_valid``, ``bt_rd_req_ready``, ``bt_rd_req_addr``,
+       ``bt_rd_rsp_valid``, ``bt_rd_rsp_ready``, ``bt_rd_rsp_data``
+     - north edge, west to east, x = 68.1 to 132.6 um
+     - east edge, north to south, y = 91.0 to 4.5 um
+   * - block-transfer input and output delay
+     - 445 ps
+     - 578 ps
