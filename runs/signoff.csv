@@ -3,15 +3,15 @@ cgra_tile,bench_ops_per_cycle,10.597
 cgra_tile,bench_ops_per_cycle_chest,10.597
 cgra_tile,bench_ops_per_cycle_fir,11.098
 cgra_tile,bench_ops_per_cycle_sad,11
-cgra_tile,cell_area_um2,8367.75
+cgra_tile,cell_area_um2,8358.35
 cgra_tile,core_area_um2,30728.3
 cgra_tile,die_area_um2,30751
 cgra_tile,excepted_endpoints,0
 cgra_tile,exceptions,2
-cgra_tile,hold_slack_ns,0.013268
+cgra_tile,hold_slack_ns,0.013236
 cgra_tile,period_ns,1.111
-cgra_tile,power_mw,116.636
-cgra_tile,setup_slack_ns,0.029713
+cgra_tile,power_mw,116.759
+cgra_tile,setup_slack_ns,0.012974
 cgra_tile,synth_cells,54948
 cgra_tile,timed_endpoints,25418
-cgra_tile,wire_length_um,739711
+cgra_tile,wire_length_um,749883
