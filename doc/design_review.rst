@@ -190,7 +190,8 @@ below has its run or test.
      - medium
      - M5-M6 arrays cut to 2 rows in the core and 4 over the SRAMs, M7-M8 arrays
        to 4 rows; strap widths and pitches unchanged.
-     - grid-only deck runs before and after, and run 014 (markers and IR drop)
+     - grid-only deck runs before and after; run 014: 52,886 markers, IR drop
+       2.49% on the worse rail
    * - C3
      - The central file sits in the array tiers (x 50 to 75 um), 40 to 60 um
        south of the top row, and the slots are not beside their context macros.
@@ -204,10 +205,11 @@ below has its run or test.
        578 ps, which the write channel must meet with its base layout.
      - high
      - Timed with every ``bt_*`` port at 578 ps: the write channel meets it
-       (write inputs +204.0 ps, ``bt_wr_ready`` +77.5 ps at SS). Only
-       ``bt_rd_rsp_ready`` misses (-29.6 ps), on the read channel's north route,
-       which the revision replaces.
-     - run 012 (``make port-slack`` with a 578 ps copy of the constraints)
+       (``bt_wr_ready`` +89.1 ps, write inputs +186.4 ps at SS). Only
+       ``bt_rd_rsp_ready`` misses (-18.5 ps), on the read channel's north route,
+       which the revision replaces. No base change was needed.
+     - runs 012 and 014 (``make port-slack`` with a 578 ps copy of the
+       constraints); run 015 times the revision
    * - C5
      - One mutant survived (``bt_mem_req`` stuck in the context memories'
        request), two buffer-full branches of ``bt_port`` were never reached, and
