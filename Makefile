@@ -299,6 +299,7 @@ early: $(PLACE_OUT)
 
 include flow/views.mk
 include flow/eco.mk
+include flow/pictures.mk
 
 clean-flow:
 	rm -rf $(BUILD)

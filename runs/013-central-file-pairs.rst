@@ -13,7 +13,10 @@ Where the units sit
 
 ``make picture-units`` colours the routed cells by unit (``runs/cgra_tile_units.png``)
 and ``make picture-congestion`` marks the global route's gcells over capacity
-(``runs/cgra_tile_congestion.png``). The central file's registers lie in the gap
+(``runs/cgra_tile_congestion.png``). The figures below are of run 011's layout; the
+committed pictures were made again from run 014's, where the units sit in the same
+places and 1,280 gcells (1.35% of the die) are over capacity after repair, again
+mostly over the A2 and B2 column at x 80 to 90 um. The central file's registers lie in the gap
 between array columns 1 and 2 (x 50 to 75 um, y 20 to 110 um), below the top row.
 Slot 2 sits at the far west (x 10 to 40 um) and slot 1 east of the middle, so the
 slots do not stand beside their own context macros, and slot 2's operand register
