@@ -10,9 +10,9 @@ interface document, and the design in the specification.
 Figures
 -------
 
-Every figure that a layout run produces is kept in this one table. The current
-layout is the one of run 011 (``011-grid-m7-width``, built at commit 19efda0), the
-latest whole sign-off. Sign-off figures are at SS unless a corner is named.
+Every figure that a layout run produces is kept in this one table. The base's
+layout is the one of run 014 (``014-grid-via-cuts``, built at commit 0d1defd), its
+sign-off of record. Sign-off figures are at SS unless a corner is named.
 
 .. list-table::
    :header-rows: 1
@@ -21,32 +21,32 @@ latest whole sign-off. Sign-off figures are at SS unless a corner is named.
      - value
      - source
    * - setup slack, SS
-     - +29.7 ps
-     - run 011, sign-off
+     - +13.0 ps
+     - run 014, sign-off
    * - hold slack, FF
-     - +13.3 ps
-     - run 011, sign-off
+     - +13.2 ps
+     - run 014, sign-off
    * - clock insertion of ``clk`` at SS, min / mean / max
-     - 215.2 / 227.3 / 249.7 ps
-     - ``make views`` on the layout of run 011
+     - 219.8 / 233.0 / 256.1 ps
+     - ``make views`` on the layout of run 014
    * - clock insertion of ``clk`` at FF, min / mean / max
-     - 123.7 / 138.0 / 154.5 ps
-     - ``make views`` on the layout of run 011
+     - 128.3 / 142.3 / 160.7 ps
+     - ``make views`` on the layout of run 014
    * - clock insertion of ``clk_axi`` at SS, min / mean / max
-     - 229.2 / 233.2 / 235.9 ps
-     - ``make views`` on the layout of run 011
+     - 235.2 / 238.7 / 241.0 ps
+     - ``make views`` on the layout of run 014
    * - clock insertion of ``clk_axi`` at FF, min / mean / max
-     - 136.0 / 140.2 / 142.6 ps
-     - ``make views`` on the layout of run 011
+     - 141.1 / 144.9 / 147.1 ps
+     - ``make views`` on the layout of run 014
    * - static IR drop of the tile, fed at the bumps
-     - 1.38% (8.7 mV) on VDD, 2.29% (14.4 mV) on VSS
-     - run 011, sign-off ``ir``
+     - 1.54% (9.7 mV) on VDD, 2.49% (15.7 mV) on VSS
+     - run 014, sign-off ``ir``
    * - power on the workload, SS
-     - 116.6 mW
-     - run 011, sign-off ``power``
+     - 116.8 mW
+     - run 014, sign-off ``power``
    * - scan chains
      - 16 chains, 11 of 357 flops (inverting) and 5 of 358
-     - ``make views`` on the layout of run 011
+     - ``make views`` on the layout of run 014
 
 Clocks
 ------
@@ -92,8 +92,8 @@ Ports
 
 Every input is registered at the boundary except the three ready inputs of the
 sending channels and the scan enable. Every output comes straight from a register
-through buffers. We traced the routed netlist of run 011 from each port through its
-buffers to confirm this.
+through buffers. A one-off trace of the routed netlist of run 011 from each port
+through its buffers showed this; the trace is not kept as a script.
 
 =========================================  ====  =============================================
 ports                                      dir   at the boundary
@@ -245,15 +245,14 @@ make target                     what it does
                                 refused
 ==============================  ========================================================
 
-The second revision is built in ``build/cgra_tile_eco`` with the same file names,
-and its views come from the same targets with ``BUILD=build/cgra_tile_eco`` and
-``VIEWS_SDC=constraints/func_eco.sdc``, into ``views/cgra_tile_eco/``.
+The second revision is built in ``build/cgra_tile_eco`` by ``make eco``, and
+``make views-eco`` builds its views by the same recipe from its layout and
+``constraints/func_eco.sdc`` (``make views-eco-commit`` copies them into
+``views/cgra_tile_eco/``). The SoC integrates the second revision's views. Its
+clock tree is the base's, and its insertion delays lie within 0.1 ps of the base's.
 
 Open
 ----
 
-- The tile is not signed off yet: run 011 passed every check but a stale open-items
-  row, and the next whole run (012) is to confirm the pass and renew the figures.
-- The second revision (the I/O ECO) has no layout and no views yet.
 - The models cover timing only, with no power tables.
 - The SRAMs' figures rest on estimates, as above.
