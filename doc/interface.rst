@@ -105,8 +105,11 @@ Order
 The port performs the beats of both channels one at a time in the order in which they
 were accepted; a write and a read request accepted at the same edge are performed
 write first. A read therefore returns the data of every write accepted before it.
-Responses are returned in request order. At most four read requests are outstanding;
-beyond that the request ready falls.
+Responses are returned in request order. At most four read requests are outstanding
+(accepted and their response not yet taken). The request ready is registered, so the
+port decides it one edge ahead: ``bt_rd_req_ready`` is high at the next edge only if
+a request accepted there would leave at most four outstanding, where a request at the
+current edge is counted as accepted whenever the ready is high now.
 
 Meeting other traffic
 ~~~~~~~~~~~~~~~~~~~~~

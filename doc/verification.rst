@@ -85,7 +85,8 @@ Figures
 
 The figures below are from ``signoff run signoff/cgra_tile.toml --only
 design,bench,coverage,mutants -j 4`` at commit 884d1ba (run folder
-``build/bench_so``). The lock group passed on its own at the same commit.
+``build/bench_so``). The lock group passed on its own at the same commit. The whole
+sign-off of run 014 gave the same figures.
 
 ===========================  ===========================================
 figure                       value
@@ -110,10 +111,5 @@ Known weaknesses
 - The full-buffer check allows every scratchpad beat to wait one cycle, because the
   bench cannot see the stores' merged writes. A port that lost a cycle on a beat for
   another reason passes as long as the readies still fit some order.
-- The interface document gives the read-request limit only as four outstanding
-  reads. The bench takes it in the one form that registered readies allow: the ready
-  for the next edge is high only if a request there would leave at most four
-  outstanding, counting a request at this edge whenever the ready is high now. The
-  document should state that rule, with its edges.
 - The first transfers after a one-cycle ``rst_n`` pulse are not timed; only the
   readies are checked edge by edge.
