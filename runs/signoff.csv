@@ -15,3 +15,19 @@ cgra_tile,setup_slack_ns,0.012974
 cgra_tile,synth_cells,54948
 cgra_tile,timed_endpoints,25418
 cgra_tile,wire_length_um,749883
+cgra_tile_eco,bench_ops_per_cycle,10.597
+cgra_tile_eco,bench_ops_per_cycle_chest,10.597
+cgra_tile_eco,bench_ops_per_cycle_fir,11.098
+cgra_tile_eco,bench_ops_per_cycle_sad,11
+cgra_tile_eco,cell_area_um2,8354.3
+cgra_tile_eco,core_area_um2,30728.3
+cgra_tile_eco,die_area_um2,30751
+cgra_tile_eco,excepted_endpoints,0
+cgra_tile_eco,exceptions,2
+cgra_tile_eco,hold_slack_ns,0.013236
+cgra_tile_eco,period_ns,1.111
+cgra_tile_eco,power_mw,116.747
+cgra_tile_eco,setup_slack_ns,0.012962
+cgra_tile_eco,synth_cells,54948
+cgra_tile_eco,timed_endpoints,25418
+cgra_tile_eco,wire_length_um,742523
