@@ -254,5 +254,8 @@ clock tree is the base's, and its insertion delays lie within 0.1 ps of the base
 Open
 ----
 
-- The models cover timing only, with no power tables.
+- The models cover timing only, with no power tables. On run 014's layout the SS
+  model's port slack lies within 19.8 ps of sign-off's for setup and 25.3 ps for hold,
+  and reads hold 16.2 ps optimistic at ``bt_rd_req_addr`` (run 014's record), so keep
+  that much hold margin at the read request's inputs.
 - The SRAMs' figures rest on estimates, as above.
