@@ -17,7 +17,7 @@ Both revisions build from a clean checkout with ``make signoff`` and
 item                     base                              second revision
 =======================  ================================  ================================
 sign-off of record       run 014, SIGNOFF PASS             run 015, SIGNOFF PASS
-release run              running                           not yet run
+release run              run 016, SIGNOFF PASS             run 016, SIGNOFF PASS
 setup / hold slack       +13.0 ps (SS) / +13.2 ps (FF)     +13.0 ps (SS) / +13.2 ps (FF)
 IR drop, worse rail      2.49%                             2.49%
 hand-off views           ``views/cgra_tile/``              ``views/cgra_tile_eco/``
