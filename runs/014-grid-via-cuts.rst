@@ -113,18 +113,18 @@ Timing model against sign-off
 slack at SS from the SS Liberty model's arcs and the constraints' budgets, and sets
 it against sign-off's timing of this layout and the flow's own flat timing:
 
-====================  ===  =====================  ========  ======  ======  ==========
-interface             dir  port                   sign-off  flat    model   model less
-                                                                            sign-off
-====================  ===  =====================  ========  ======  ======  ==========
-block-transfer write  in   ``bt_wr_addr[14]``     +317.5    +314.3  +324.4  +6.8
-block-transfer write  out  ``bt_wr_ready``        +253.3    +217.7  +234.0  -19.4
-block-transfer read   in   ``bt_rd_rsp_ready``    +112.8    +110.9  +123.6  +10.8
-block-transfer read   out  ``bt_rd_rsp_data[20]`` +199.1    +169.2  +187.3  -11.8
-AXI4-Lite             in   ``s_axi_rready``       +778.3    +743.2  +758.6  -19.8
-AXI4-Lite             out  ``s_axi_rvalid``       +953.1    +952.6  +945.9  -7.2
-``done``, ``irq``     out  ``done``               +415.0    +383.2  +399.9  -15.1
-====================  ===  =====================  ========  ======  ======  ==========
+====================  ===  =========================  ========  ======  ======  ==========
+interface             dir  port                       sign-off  flat    model   model less
+                                                                                sign-off
+====================  ===  =========================  ========  ======  ======  ==========
+block-transfer write  in   ``bt_wr_addr[14]``         +317.5    +314.3  +324.4  +6.8
+block-transfer write  out  ``bt_wr_ready``            +253.3    +217.7  +234.0  -19.4
+block-transfer read   in   ``bt_rd_rsp_ready``        +112.8    +110.9  +123.6  +10.8
+block-transfer read   out  ``bt_rd_rsp_data[20]``     +199.1    +169.2  +187.3  -11.8
+AXI4-Lite             in   ``s_axi_rready``           +778.3    +743.2  +758.6  -19.8
+AXI4-Lite             out  ``s_axi_rvalid``           +953.1    +952.6  +945.9  -7.2
+``done``, ``irq``     out  ``done``                   +415.0    +383.2  +399.9  -15.1
+====================  ===  =========================  ========  ======  ======  ==========
 
 Setup slack in ps. The model agrees with sign-off to between 19.8 ps pessimistic and
 10.8 ps optimistic. The differences have three causes. The model's budgets count

@@ -15,7 +15,7 @@ The base (``signoff/cgra_tile.toml``, ``-j 4``, 53 minutes)::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS cgra_tile: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-The second revision (``signoff/cgra_tile_eco.toml``, ``-j 4``, 47 minutes)::
+The second revision (``signoff/cgra_tile_eco.toml``, ``-j 4``, 46 minutes)::
 
     PASS  frozen       6 of 6 items passed, 456 s
     PASS  equiv        6 of 6 items passed, 627 s
