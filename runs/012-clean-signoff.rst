@@ -22,7 +22,7 @@ four-state reset. The lock check was not applicable in the clone, which has no
 locked folder beside it; the project's own checkout passes it.
 
 ====================================  ===================================
-figure                                run 012
+figure                                run            012
 ====================================  ===================================
 setup slack, SS / hold slack, FF      +29.7 ps / +13.3 ps
 IR drop, fed at the bumps             2.29% (14.4 mV), worse rail
@@ -44,16 +44,16 @@ was ``bt_rd_rsp_ready`` to ``u_bt.rdp_req_ready`` at -31.0 ps. ``make port-slack
 with the same copy and sign-off's SS and FF parasitics gives each group's worst
 path, one corner per session:
 
-==========================  ==============  ===========  ============================  ===========
-group                       setup, SS       hold, FF     worst setup path ends         span
-==========================  ==============  ===========  ============================  ===========
-write data and valid (in)   +204.0 ps       +24.6 ps     ``u_bt.wr_addr_in[5]``        124 um
-``bt_wr_ready`` (out)       +77.5 ps        +150.9 ps    from ``u_bt.wr_ready``        177 um
-read request (in)           +195.8 ps       +36.7 ps     ``u_bt.rdp_req_addr[3]``      186 um
-``bt_rd_req_ready`` (out)   +88.8 ps        +154.1 ps    from ``u_bt.rdp_req_ready``   199 um
+==========================  ==============  ===========  ==============================  ===========
+group                       setup, SS       hold, FF     worst setup path ends           span
+==========================  ==============  ===========  ==============================  ===========
+write data and valid (in)   +204.0 ps       +24.6 ps     ``u_bt.wr_addr_in[5]``          124 um
+``bt_wr_ready`` (out)       +77.5 ps        +150.9 ps    from ``u_bt.wr_ready``          177 um
+read request (in)           +195.8 ps       +36.7 ps     ``u_bt.rdp_req_addr[3]``        186 um
+``bt_rd_req_ready`` (out)   +88.8 ps        +154.1 ps    from ``u_bt.rdp_req_ready``     199 um
 read response (out)         +28.0 ps        +104.2 ps    from ``u_bt.rdp_rsp_data[56]``  170 um
-``bt_rd_rsp_ready`` (in)    -29.6 ps        +42.2 ps     ``u_bt.rdp_req_ready``        185 um
-==========================  ==============  ===========  ============================  ===========
+``bt_rd_rsp_ready`` (in)    -29.6 ps        +42.2 ps     ``u_bt.rdp_req_ready``          185 um
+==========================  ==============  ===========  ==============================  ===========
 
 The write channel meets 578 ps with 77.5 ps to spare, so the base needs no change
 for it. The read response's ready misses because it crosses from the north pin to
@@ -67,18 +67,18 @@ Scan chains
 ``make scan-record`` on this layout (``scripts/scan_record.py`` over the chain view
 and the clock-tree report):
 
-=======  ======  =========  =========  ==========  ===============
-chains   length  inverting  ``clk``    ``clk_axi`` domain changes
-=======  ======  =========  =========  ==========  ===============
-0        357     yes        182        175         24
-1        357     yes        304        53          8
-2, 4, 5  357     yes        357        0           0
-7, 8     357     yes        357        0           0
-10, 11   357     yes        357        0           0
-13, 14   357     yes        357        0           0
-3, 6, 9  358     no         358        0           0
-12, 15   358     no         358        0           0
-=======  ======  =========  =========  ==========  ===============
+=======  ======  =========  =========  ============  ===============
+chains   length  inverting  ``clk``    ``clk_axi``   domain changes
+=======  ======  =========  =========  ============  ===============
+0        357     yes        182        175           24
+1        357     yes        304        53            8
+2, 4, 5  357     yes        357        0             0
+7, 8     357     yes        357        0             0
+10, 11   357     yes        357        0             0
+13, 14   357     yes        357        0             0
+3, 6, 9  358     no         358        0             0
+12, 15   358     no         358        0             0
+=======  ======  =========  =========  ============  ===============
 
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. In shift mode ``scan_en`` holds
 the divider's clock gate open, so the ``clk_axi`` flops see every edge of ``clk``,

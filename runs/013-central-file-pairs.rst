@@ -54,15 +54,15 @@ each facing its slot, which opens a middle channel between slots 1 and 2. B, C a
 add a region for the central file to A: in the top tier, across the tier's floor and
 below it.
 
-=============================  ===========  ============  ============  ============  ============
-figure                         base         A, pairs      B             C             D
-=============================  ===========  ============  ============  ============  ============
-loop worst, SS                 -11.5 ps     +47.9 ps      -11.8 ps      -5.3 ps       -44.9 ps
-WNS / TNS (ps)                 -4.4 / -4.4  -66.6 / -758  -47.9 / -1398 -60.7 / -897  -49.2 / -2285
-hold                           +10.2 ps     +10.5 ps      +10.8 ps      +10.1 ps      -1.4 ps
-die over 100%, first route     1.9%         2.9%          5.8%          8.8%          8.9%
-gcells over after repair       1.99%        1.35%         2.92%         4.44%         5.29%
-=============================  ===========  ============  ============  ============  ============
+=============================  ===========  ============  =============  ============  =============
+figure                         base         A, pairs      B              C             D
+=============================  ===========  ============  =============  ============  =============
+loop worst, SS                 -11.5 ps     +47.9 ps      -11.8 ps       -5.3 ps       -44.9 ps
+WNS / TNS (ps)                 -4.4 / -4.4  -66.6 / -758  -47.9 / -1398  -60.7 / -897  -49.2 / -2285
+hold                           +10.2 ps     +10.5 ps      +10.8 ps       +10.1 ps      -1.4 ps
+die over 100%, first route     1.9%         2.9%          5.8%           8.8%          8.9%
+gcells over after repair       1.99%        1.35%         2.92%          4.44%         5.29%
+=============================  ===========  ============  =============  ============  =============
 
 WNS, TNS and hold are the flow's global-route reports. The loop figures come from
 ``scripts/loop_paths.tcl`` on the reloaded database with estimated wires, which reads
