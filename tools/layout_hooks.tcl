@@ -36,10 +36,11 @@ proc route_in_detail {report time_limit} {
 
 # repair on extracted wires
 # Each round repairs, routes again and extracts again, and is kept only where it
-# gains. With limits 0 it repairs timing alone.
-proc repair_extracted {rules hold_margin slew_margin limits} {
+# gains. With limits 0 it repairs timing alone. The setup margin is aimed for on
+# top of 0 ps of slack.
+proc repair_extracted {rules hold_margin slew_margin limits {setup_margin 0}} {
     set design [list -design_args [list -case_ports -slew_margin $slew_margin]]
-    repair_routed_timing -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args [list -ext_model_file $rules] \
         {*}[expr {$limits ? $design : {-skip_design}}]
 }
 

@@ -78,6 +78,12 @@ endef
 comma := ,
 equiv_run = $(EQUIV) --config $(1)
 
+# verdict of a run from its report
+# A pass needs every compare point proved, and a bad input must end unproved
+# without the checker refusing its inputs.
+equiv_complete = python3 tools/equiv_report.py $(1)
+equiv_refuted  = python3 tools/equiv_report.py --refused $(1)
+
 # the equivalence target under the checker's name
 .PHONY: eqcheck
 eqcheck: equiv
