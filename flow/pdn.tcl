@@ -11,12 +11,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M9 to M6. M8 and M9 are at their widest (2 um) and M8 at twice the M9 density,
 # while M9 keeps the 21.6 um pitch that the bumps follow. M7 may be no wider than
 # 0.544 um (its width table, and 640 nm in the deck), so it is made denser instead,
-# and takes over a quarter of its tracks. M6 takes a seventh of its own.
+# and takes over a quarter of its tracks. M6 takes a seventh of its own, at the
+# widest width of its table (0.544 um) with the strap centres of the earlier
+# 0.576 um straps, which the technology LEF does not list.
 define_pdn_grid -name core -voltage_domains CORE -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width 0.576 -spacing 0.096 -pitch 8.64 -offset 3.0
+add_pdn_stripe -grid core -layer M6 -width 0.544 -spacing 0.128 -pitch 8.64 -offset 3.016
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 4.32 -offset 3
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 10.8 -offset 4
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 21.6 -offset 4
