@@ -101,6 +101,15 @@ foreach pin $memory_pins {
 global_connect
 detailed_placement
 
+# spare flops
+# Their clock pins are tied low, so the tree passed them by, and they are now held
+# like the spare gates.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # constraints behind the tree
 # Port budgets follow the tree: sourced again with the tree built, the SDC times
 # the ports against the registers' mean clock arrival.

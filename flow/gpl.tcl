@@ -16,6 +16,18 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::e
 # scan chains
 source flow/stitch.tcl
 
+# constraint gaps
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $out/check_setup.rpt
+set gaps [string trim [read [set handle [open $out/check_setup.rpt]]]]
+close $handle
+if {$gaps ne ""} {
+    error "constraint gaps after global placement:\n$gaps"
+}
+
+# spare cells
+# They come after the gap check, since their flops have no clock on purpose.
+source flow/spares.tcl
+
 # legal snapshot
 # The stage's layout is legalised, so that CI's floorplan check and sign-off's
 # early run see cells on rows and clear of the keep-out.
@@ -26,14 +38,6 @@ estimate_parasitics -placement
 report_worst_slack -max > $out/wns.rpt
 report_tns > $out/tns.rpt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $out/setup.rpt
-
-# constraint gaps
-check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $out/check_setup.rpt
-set gaps [string trim [read [set handle [open $out/check_setup.rpt]]]]
-close $handle
-if {$gaps ne ""} {
-    error "constraint gaps after global placement:\n$gaps"
-}
 
 # supply
 # Cells are not yet on their rows, so the grid is checked by itself here and every
@@ -61,11 +65,25 @@ write_def $out/gpl.def
 write_verilog $out/gpl.v
 
 # netlist for the equivalence check
-# The scan outputs exist only in the layout, so a copy without them is compared.
+# The scan outputs and the spare cells exist only in the layout, so a copy without
+# them is compared.
 foreach bterm [[ord::get_db_block] getBTerms] {
     if {[string match {scan_out*} [$bterm getName]]} {
         odb::dbBTerm_destroy $bterm
     }
+}
+set spare_nets [lmap net [[ord::get_db_block] getNets] { expr {[string match spare_*_tie [$net getName]] ? $net : [continue]} }]
+foreach net $spare_nets {
+    $net setDoNotTouch 0
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+    }
+}
+foreach net $spare_nets {
+    odb::dbNet_destroy $net
 }
 write_verilog $out/gpl_equiv.v
 

@@ -6,6 +6,7 @@ Runs in KLayout's Python (klayout.db and klayout.lay) with QT_QPA_PLATFORM=offsc
 
 import argparse
 import collections
+import csv
 import re
 import sys
 
@@ -37,6 +38,10 @@ UNITS = [
 OTHER = "#c8c8c8"
 MACRO_FRAME = "#202020"
 REGION_FRAME = "#808080"
+SPARE_COLOUR = "#ff00ff"
+# Each spare group is framed this far outside its cells' bounding box, so that
+# a group of two rows stays visible at the usual scale.
+SPARE_MARGIN = 1.5
 PHYSICAL = re.compile(r"^(FILLER|TAPCELL|DECAP)")
 
 # Nets with more pins than this (clock, reset, stall, scan enable) say nothing
@@ -158,18 +163,18 @@ class Canvas:
         self.top = self.layout.create_cell("picture")
         self.styles = {}
 
-    def layer(self, key, fill=None, frame=None):
+    def layer(self, key, fill=None, frame=None, width=1):
         if key not in self.styles:
-            self.styles[key] = (self.layout.layer(len(self.styles) + 1, 0), fill, frame)
+            self.styles[key] = (self.layout.layer(len(self.styles) + 1, 0), fill, frame, width)
         return self.styles[key][0]
 
     def box(self, key, box, fill):
         self.top.shapes(self.layer(key, fill=fill)).insert(db.DBox(*box))
 
-    def outline(self, key, box, colour):
+    def outline(self, key, box, colour, width=1):
         x0, y0, x1, y1 = box
         corners = [db.DPoint(x0, y0), db.DPoint(x1, y0), db.DPoint(x1, y1), db.DPoint(x0, y1), db.DPoint(x0, y0)]
-        self.top.shapes(self.layer(key, frame=colour)).insert(db.DPath(corners, 0))
+        self.top.shapes(self.layer(key, frame=colour, width=width)).insert(db.DPath(corners, 0))
 
     def text(self, text, x, y):
         self.top.shapes(self.layer("text", frame="#000000")).insert(db.DText(text, x, y))
@@ -182,13 +187,13 @@ class Canvas:
         view.set_config("text-color", "#000000")
         view.show_layout(self.layout, False)
         view.max_hier()
-        for index, fill, frame in self.styles.values():
+        for index, fill, frame, width in self.styles.values():
             props = lay.LayerPropertiesNode()
             props.source = f"{self.layout.get_info(index).layer}/0@1"
             props.frame_color = int((frame or fill)[1:], 16)
             props.fill_color = int((fill or frame)[1:], 16)
             props.dither_pattern = 0
-            props.width = 1
+            props.width = width
             view.insert_layer(view.end_layers(), props)
         x0, y0, x1, y1 = window
         view.zoom_box(db.DBox(x0, y0, x1, y1))
@@ -233,6 +238,33 @@ def draw_placement(canvas, die, cells, regions, sizes, unit, named, share=0.0):
                 canvas.text(text.format(*match.groups()), (box[0] + box[2]) / 2 - 3, (box[1] + box[3]) / 2)
 
 
+def read_spares(path, sizes):
+    """Cell boxes of each spare group of a spare list (scripts/spare_list.py)."""
+    groups = collections.defaultdict(list)
+    with open(path) as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+            if row.get("master") not in sizes:
+                sys.exit(f"picture: {path}: no LEF size for the spare {row.get('instance')}")
+            width, height = sizes[row["master"]]
+            if row["orient"] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            x, y = float(row["x_um"]), float(row["y_um"])
+            groups[row["group"]].append((x, y, x + width, y + height))
+    if not groups:
+        sys.exit(f"picture: {path} lists no spares")
+    return groups
+
+
+def draw_spares(canvas, groups):
+    """Spare cells filled and each group framed."""
+    for boxes in groups.values():
+        for box in boxes:
+            canvas.box("spare", box, SPARE_COLOUR)
+        frame = (min(box[0] for box in boxes) - SPARE_MARGIN, min(box[1] for box in boxes) - SPARE_MARGIN,
+                 max(box[2] for box in boxes) + SPARE_MARGIN, max(box[3] for box in boxes) + SPARE_MARGIN)
+        canvas.outline("spare group", frame, SPARE_COLOUR, width=2)
+
+
 def draw_legend(canvas, x, y, entries):
     for label, colours in entries:
         for step, colour in enumerate(colours):
@@ -253,6 +285,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
     parser.add_argument("--title", default="")
+    parser.add_argument("--spares", help="spare list to draw the spare groups from")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -261,7 +294,12 @@ def main():
 
     canvas = Canvas()
     draw_placement(canvas, die, cells, regions, sizes, unit, named)
-    y = draw_legend(canvas, die[2] + 6, die[3] - 6, unit_legend())
+    legend = unit_legend()
+    if args.spares:
+        spares = read_spares(args.spares, sizes)
+        draw_spares(canvas, spares)
+        legend.append(("spare group", [SPARE_COLOUR]))
+    y = draw_legend(canvas, die[2] + 6, die[3] - 6, legend)
     canvas.text("registers, logic", die[2] + 6, y + 1)
     if args.title:
         canvas.text(args.title, die[0], die[3] + 3)
@@ -274,6 +312,8 @@ def main():
     logic = sum(1 for name, (master, *_rest) in cells.items()
                 if not PHYSICAL.match(master) and sizes.get(master, (0, 0))[1] <= 2)
     print(f"unassigned: {logic - len(unit)} of {logic} cells")
+    if args.spares:
+        print(f"spare groups: {len(spares)}, {sum(len(boxes) for boxes in spares.values())} cells")
 
 
 if __name__ == "__main__":

@@ -2,6 +2,7 @@
 """Scan chains with their clock domains, from the chain view and the clock-tree report."""
 
 import argparse
+import csv
 import sys
 
 
@@ -37,10 +38,48 @@ def read_domains(path):
     return domains
 
 
+def read_spare_flops(path):
+    """Spare flops of a spare list (those with a clock pin), each with what its clock pin is tied to."""
+    with open(path) as text:
+        rows = list(csv.DictReader(line for line in text if not line.startswith("#")))
+    if not rows or "instance" not in rows[0] or "inputs" not in rows[0]:
+        sys.exit(f"{path}: not a spare list")
+    flops = {}
+    for row in rows:
+        pins = dict(item.split(":", 1) for item in row["inputs"].split(";") if item)
+        if "CLK" in pins:
+            flops[row["instance"]] = pins["CLK"]
+    return flops
+
+
+def check_spares(path, chains, domains):
+    flops = read_spare_flops(path)
+    if not flops:
+        sys.exit(f"{path}: no spare flops listed")
+    failed = False
+    for chain in chains:
+        for flop in chain["flops"]:
+            if flop in flops or flop.startswith("spare_"):
+                print(f"chain {chain['name']}: spare flop {flop}", file=sys.stderr)
+                failed = True
+    for flop in sorted(instance for instance in domains if instance in flops or instance.startswith("spare_")):
+        print(f"spare flop {flop} is a clock-tree sink of {domains[flop]}", file=sys.stderr)
+        failed = True
+    # A clock pin tied low shows as the group's tie net, driven by its TIELO cell.
+    for flop, tie in sorted(flops.items()):
+        if not (tie.startswith(f"{flop.rsplit('_', 2)[0]}_tie(") and "TIELO" in tie):
+            print(f"spare flop {flop}: clock pin on {tie}, not tied low", file=sys.stderr)
+            failed = True
+    if not failed:
+        print(f"# spare flops: {len(flops)}, in no chain, clock pins tied low (no clock-tree sink)")
+    return failed
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("chains")
     parser.add_argument("latency")
+    parser.add_argument("--spares", help="spare list of scripts/spare_list.py")
     args = parser.parse_args()
 
     chains = read_chains(args.chains)
@@ -69,6 +108,8 @@ def main():
             previous = domain
         print("\t".join(str(item) for item in (chain["name"], chain["in"], chain["out"], chain["length"],
                                                 chain["inverting"], counts["clk"], counts["clk_axi"], changes)))
+    if args.spares and check_spares(args.spares, chains, domains):
+        failed = True
     sys.exit(1 if failed else 0)
 
 
