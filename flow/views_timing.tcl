@@ -24,6 +24,23 @@ if {[info exists ::env(VIEWS_MODEL)]} {
     write_timing_model -corner $corner -library_name ${top}_$corner $::env(VIEWS_MODEL)
 }
 
+# leakage
+# The model's writer leaves power out, so the total leakage of the cells at this
+# corner is taken from the power report, with the macros' share beside it. The
+# SRAM macros have one Liberty, at typical conditions, for every corner.
+if {[info exists ::env(VIEWS_LEAKAGE)]} {
+    with_output_to_variable text [list report_power -corner $corner -digits 6]
+    set watts {([0-9.]+e[-+][0-9]+)}
+    if {![regexp -line "^Total +\\S+ +\\S+ +$watts " $text -> total]
+        || ![regexp -line "^Macro +\\S+ +\\S+ +$watts " $text -> macros]} {
+        error "no leakage in the power report at $corner"
+    }
+    set table [open $::env(VIEWS_LEAKAGE) w]
+    puts $table "corner\tleakage_w\tmacros_w"
+    puts $table [join [list $corner $total $macros] "\t"]
+    close $table
+}
+
 # constraints as read
 if {[info exists ::env(VIEWS_SDC_OUT)]} {
     write_sdc -digits 4 $::env(VIEWS_SDC_OUT)
