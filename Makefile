@@ -72,7 +72,8 @@ GPL_OUT := $(BUILD)/gpl/gpl.odb
 gpl: $(GPL_OUT)
 
 $(BUILD)/gpl/inputs.sha256: $(SCAN_OUT) FORCE
-	@$(STAMP) $@ $(SCAN_OUT) $(SDC_FUNC) flow/gpl.tcl flow/stitch.tcl flow/stitch.py flow/read_views.tcl flow/read_constraints.tcl $(SDC_SHIFT) \
+	@$(STAMP) $@ $(SCAN_OUT) $(SDC_FUNC) flow/gpl.tcl flow/stitch.tcl flow/stitch.py flow/spares.tcl flow/spares.py flow/spare_avoid.tsv \
+	    flow/read_views.tcl flow/read_constraints.tcl $(SDC_SHIFT) \
 	    -- "$(PLACE_DENSITY) $(PLACE_SEED) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)"
 
 $(GPL_OUT): $(BUILD)/gpl/inputs.sha256
@@ -118,7 +119,8 @@ route: $(ROUTE_OUT)
 
 $(BUILD)/route/inputs.sha256: $(GRT_OUT) FORCE
 	@$(STAMP) $@ $(GRT_OUT) $(SDC_FUNC) flow/route.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_HOOKS) \
-	    -- "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_TIME_LIMIT) $(FILL_CELLS) $(HOLD_MARGIN) $(SLEW_MARGIN) $(RCX_RULES)"
+	    -- "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_TIME_LIMIT) $(FILL_CELLS) $(HOLD_MARGIN) $(SLEW_MARGIN) $(RCX_RULES)" \
+	    "$(SETUP_MARGIN)"
 
 $(ROUTE_OUT): $(BUILD)/route/inputs.sha256
 	STAGE_IN=$(GRT_OUT) STAGE_DIR=$(BUILD)/route $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/route/log.txt
@@ -186,8 +188,9 @@ gpl-check: $(GPL_OUT) check-floorplan-bad
 CHECK_DIR := $(BUILD)/checks
 FINAL_DB  := $(BUILD)/final/$(DESIGN_TOP).odb
 FINAL_V   := $(BUILD)/final/$(DESIGN_TOP).v
-OWN_CHECKS := check-layout check-clock-tree check-scan check-reset
-BAD_CHECKS := check-floorplan-bad check-layout-bad check-clock-tree-bad check-scan-bad check-reset-bad scan-record-bad
+OWN_CHECKS := check-layout check-grid-widths check-spares check-clock-tree check-scan check-reset equiv-final
+BAD_CHECKS := check-floorplan-bad check-layout-bad check-grid-widths-bad check-spares-bad check-clock-tree-bad check-scan-bad \
+              check-reset-bad scan-record-bad scan-record-spares-bad
 .PHONY: own-checks bad-checks scan-record scan-record-bad $(OWN_CHECKS) $(BAD_CHECKS)
 own-checks: $(OWN_CHECKS)
 bad-checks: $(BAD_CHECKS)
@@ -204,6 +207,17 @@ check-layout-bad:
 	grep -q "signal wires on M8" $(CHECK_DIR)/layout_bad.txt
 	grep -q "SLVT share" $(CHECK_DIR)/layout_bad.txt
 	grep -q "out of order" $(CHECK_DIR)/layout_bad.txt
+
+# supply wire widths against the technology LEF's width tables
+check-grid-widths: $(FINAL_OUT)
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/check_grid_widths.py $(FINAL_OUT) $(TECH_LEF) --table $(CHECK_DIR)/grid_widths.tsv
+
+# The check must refuse an M6 strap of 0.576 um and an M5 strap of 0.1 um.
+check-grid-widths-bad:
+	@mkdir -p $(CHECK_DIR)
+	! python3 scripts/check_grid_widths.py tests/cases/grid_widths_bad.def $(TECH_LEF) > $(CHECK_DIR)/grid_widths_bad.txt 2>&1
+	grep -q "2 supply wire widths" $(CHECK_DIR)/grid_widths_bad.txt
 
 check-clock-tree: $(FINAL_OUT)
 	@mkdir -p $(CHECK_DIR)
@@ -243,9 +257,11 @@ check-reset-bad: $(FINAL_OUT) $(SIM_MODELS)
 	    > $(CHECK_DIR)/reset_bad.log 2>&1
 	grep -q "unknown control outputs" $(CHECK_DIR)/reset_bad.log
 
-# scan chains with their clock domains, from the chain view and the clock tree
-scan-record: check-clock-tree $(BUILD)/views/$(DESIGN_TOP)_scan.txt
-	python3 scripts/scan_record.py $(BUILD)/views/$(DESIGN_TOP)_scan.txt $(CHECK_DIR)/clock_latency.tsv | tee $(CHECK_DIR)/scan_record.tsv
+# scan chains with their clock domains, from the chain view and the clock tree,
+# and the spare flops, which must be in no chain and no sink of the tree
+scan-record: check-clock-tree $(BUILD)/views/$(DESIGN_TOP)_scan.txt $(BUILD)/views/$(DESIGN_TOP)_spares.csv
+	python3 scripts/scan_record.py $(BUILD)/views/$(DESIGN_TOP)_scan.txt $(CHECK_DIR)/clock_latency.tsv \
+	    --spares $(BUILD)/views/$(DESIGN_TOP)_spares.csv | tee $(CHECK_DIR)/scan_record.tsv
 
 # A chain whose length disagrees with its list, or with a flop of no domain, is refused.
 scan-record-bad:
@@ -293,6 +309,37 @@ equiv: $(GPL_OUT)
 	printf '%s\n' "$$equiv_job" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(call equiv_run,job.yaml)
 
+# equivalence of the routed netlist with the RTL
+# A copy of the netlist loses its scan outputs, its fill, decap and tap cells and
+# the spares that drive nothing. Only a proof of every compare point passes.
+EQUIV_FINAL_IN  ?= $(FINAL_V)
+EQUIV_FINAL_DIR  = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv_final
+.PHONY: equiv-final equiv-final-bad
+
+define equiv_final_inputs
+rm -rf $(1) && mkdir -p $(1)/in
+$(call equiv_ref,$(1)/in/ref.v) > $(1)/ref.log 2>&1 || { tail -n 3 $(1)/ref.log; exit 1; }
+EQUIV_NETLIST_IN=$(EQUIV_FINAL_IN) EQUIV_NETLIST_OUT=$(1)/in/netlist.v EQUIV_SWAP='$(2)' \
+    $(PNR_RUN) scripts/equiv_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -n 3 $(1)/netlist.log; exit 1; }
+grep "^equivalence netlist" $(1)/netlist.log
+cp -r $(BUILD)/synth/stages $(1)/in/stages
+printf '%s\n' "$$equiv_job" > $(1)/job.yaml
+endef
+
+equiv-final: $(FINAL_OUT)
+	$(call equiv_final_inputs,$(EQUIV_FINAL_DIR))
+	cd $(EQUIV_FINAL_DIR) && $(call equiv_run,job.yaml) > run.log 2>&1 || { tail -n 2 $(EQUIV_FINAL_DIR)/run.log; exit 1; }
+	$(call equiv_complete,$(EQUIV_FINAL_DIR)/report.json)
+
+# The check must refuse the netlist with the gate in front of one bit of array
+# row 1's first local file turned into its opposite (an OR into an AND, say).
+EQUIV_BAD_REGISTER := g_row[1].g_col[0].u_fu.g_local[0].q[5]$$_DFF_P_
+equiv-final-bad: $(FINAL_OUT)
+	$(call equiv_final_inputs,$(EQUIV_FINAL_DIR)_bad,$(EQUIV_BAD_REGISTER))
+	grep "^swapped" $(EQUIV_FINAL_DIR)_bad/netlist.log
+	! (cd $(EQUIV_FINAL_DIR)_bad && $(call equiv_run,job.yaml)) > $(EQUIV_FINAL_DIR)_bad/run.log 2>&1
+	$(call equiv_refuted,$(EQUIV_FINAL_DIR)_bad/report.json)
+
 # sign-off's early checks of both modes on the placed layout
 early: $(PLACE_OUT)
 	signoff run signoff/cgra_tile.toml --early $(BUILD)/place/place.def
@@ -300,6 +347,8 @@ early: $(PLACE_OUT)
 include flow/views.mk
 include flow/eco.mk
 include flow/pictures.mk
+include flow/decap.mk
+include flow/spares.mk
 
 clean-flow:
 	rm -rf $(BUILD)

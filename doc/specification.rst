@@ -528,8 +528,11 @@ Power grid and supply
 ---------------------
 
 The grid has M1 and M2 rails under every row, and straps for each net on M5 (0.12 um
-every 4.32 um), M6 (0.576 um every 8.64 um), M7 (0.544 um every 4.32 um), M8 (2 um
-every 10.8 um) and M9 (2 um every 21.6 um). The M8 and M9 straps are the tile's
+every 4.32 um), M6 (0.544 um every 8.64 um), M7 (0.544 um every 4.32 um), M8 (2 um
+every 10.8 um) and M9 (2 um every 21.6 um). Every strap width is one that its
+layer's width table in the technology LEF lists (0.544 um is the widest on M6 and
+M7), or, on M8 and M9, which have no table, at most the layer's maximum width.
+``make check-grid-widths`` holds the routed layout to this. The M8 and M9 straps are the tile's
 supply pins. M6 and M7 give up about a seventh and a quarter of their tracks to the
 grid, because the bump feed leaves most of the drop in spreading the current from
 M9 down to M6 (runs 009). Each SRAM has its own M5 straps
@@ -555,6 +558,64 @@ The limit is 3% of 0.63 V (18.9 mV) on each rail at the slow corner, with the
 workload's activity, 2.5 mW in each context macro and 5 mW in each other macro. The
 tile's figure is its own drop; the SoC's grid above the bumps adds its own, so the
 SoC must budget the two together.
+
+Row fill
+--------
+
+The rows are filled after routing. Every gap of four sites or more takes the widest
+decap cell that fits (``DECAPx10`` down to ``DECAPx1``), and the gaps of one to
+three sites take filler. So the central file, the top-row units and the clock
+tree's last buffers, whose rows have the most gaps, get decap as every other row
+does. The kit's Liberty has no decap cells, so their capacitance between the rails
+and their leakage are simulated from the kit's transistor netlists
+(``make decap-char``) and summed over the routed fill (``make decap-report``).
+
+Late changes
+------------
+
+A fix after the base layers are made must be possible in metal alone, so the tile
+carries groups of spare cells from global placement on. Each group holds the gates
+that a small control or datapath fix needs and two flops:
+
+=================  =====  ==========================================================
+cells              count  use
+=================  =====  ==========================================================
+``INVx1``          2      inversion, a polarity fix on a select or enable
+``INVx4``          1      a stronger driver for a net that gains loads
+``BUFx2``          1      a repeater or a delay on a short net
+``BUFx4``          1      a repeater for a longer net
+``NAND2x1``        2      gating a term (with ``INVx1``, an AND)
+``NOR2x1``         2      merging terms (with ``INVx1``, an OR)
+``AOI21x1``        1      an and-or term, such as a qualified set or clear
+``OAI21x1``        1      an or-and term, such as a qualified enable
+``AOI22x1``        1      a two-way select with one inverter (the kit has no mux)
+``AO22x1``         1      a two-way select without inversion
+``XOR2x1``         1      a comparison or a parity bit
+``XNOR2x1``        1      an equality bit
+``SDFHx1``         2      a pipeline stage or a state bit, of the design's scan flop
+``TIELOx1``        1      the tie of every input of the group
+=================  =====  ==========================================================
+
+A group is 18 cells of LVT, 2.33 um2 on two rows, or on four rows in the narrow
+channels between the SRAM banks. The groups stand on a regular array of 24 um
+pitch over the standard-cell area. A point of the array moves to the nearest place
+within 6 um that is clear of the macros and their halos, the keep-out, the taps,
+the read-channel strip and the gcells that ran over capacity in the global route of
+release 1.0 (over and beside the context macros of columns 1 and 2, listed in
+``flow/spare_avoid.tsv``). A point with no such place is dropped, and groups are
+then added wherever a logic cell would be more than 20 um from the centre of the
+nearest group. The groups are placed FIRM, so legalisation moves the logic around
+them and no later stage moves them.
+
+Every input of a group is tied to the group's own ``TIELOx1`` and every output is
+open. The gates and the tie cell are dont_touch from their insertion, and the flops
+from the clock tree on, since the tree builder stops on a dont_touch flop. A spare
+flop's clock pin is tied low like its other inputs, so it is no sink of the clock
+tree, and it joins no scan chain because the chains are stitched before the groups
+exist. A metal-only fix disconnects the inputs that it needs from the tie net and
+wires them, and a spare flop it uses gets its clock from the nearest leaf net of the
+tree. The list of every spare cell, with its place and ties, is a hand-off view
+(``views/*/cgra_tile_spares.csv``).
 
 Loop set and throughput
 -----------------------

@@ -18,11 +18,12 @@ CLOCK_CHANGE_LIMIT := 5
 
 # repair of the read channel's paths, ps on global routes
 # Global routes read the late path of bt_rd_rsp_ready 24 ps slower, and the
-# early input paths 6 ps slower, than extraction. The hold target keeps the
-# base's margin of 10 ps on top. Hold buffers stay off endpoints with less
-# setup slack than the setup list.
+# early input paths 6 to 7 ps slower, than extraction. The hold target keeps the
+# 13.2 ps that the first release of the revision held at FF, with 1 ps to spare,
+# on top. Hold buffers stay off endpoints with less setup slack than the setup
+# list.
 ECO_SETUP_TARGET  := 10
-ECO_HOLD_TARGET   := 16
+ECO_HOLD_TARGET   := 21
 ECO_SETUP_LIST    := 150
 ECO_HOLD_LIST     := 30
 ECO_REPAIR_ROUNDS := 4
@@ -95,7 +96,8 @@ $(ECO_GDS): $(ECO_FINAL)
 # if any of them did.
 SIGNOFF_ECO_OUT  ?= build/signoff/cgra_tile_eco
 SIGNOFF_ECO_ARGS ?=
-ECO_OWN_CHECKS := check-eco-except check-eco-layout check-eco-clock-tree check-eco-scan check-eco-reset check-port-budget
+ECO_OWN_CHECKS := check-eco-except check-eco-layout check-eco-spares check-eco-clock-tree check-eco-scan check-eco-reset \
+                  check-port-budget
 signoff-eco: $(ECO_GDS) views-eco
 	status=0; \
 	signoff run signoff/cgra_tile_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ECO_ARGS) || status=1; \
