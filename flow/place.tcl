@@ -16,6 +16,33 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # net, so every output gets a buffer of its own.
 buffer_ports -outputs
 
+# input buffers
+# Sign-off wants a buffer between every port and its logic. The ready inputs of
+# the sending channels drive their enables through gates, with no register, so
+# one that has no repeater from synthesis gets a buffer here, under dont_touch so
+# that the repair cannot take it out again.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+        continue
+    }
+    set gates [lmap iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        expr {[$master isSequential] || [regexp {^(BUF|INV|HB)} [$master getName]] ? [continue] : $iterm}
+    }]
+    if {[llength $gates] == 0} {
+        continue
+    }
+    set name input_[string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+        -buffer_name $name -net_name $name
+    foreach iterm [$net getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+        puts "input buffer: [$bterm getName] by [[$iterm getInst] getName]"
+    }
+}
+
 # electrical repair
 # scan_en is held by case analysis in both modes, which repair_design would pass
 # over, so its ports are buffered on purpose to give it a tree.
