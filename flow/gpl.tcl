@@ -72,7 +72,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         odb::dbBTerm_destroy $bterm
     }
 }
-set spare_nets [lmap net [[ord::get_db_block] getNets] { expr {[string match spare_*_tie [$net getName]] ? $net : [continue]} }]
+set spare_nets [lmap net [[ord::get_db_block] getNets] { expr {[string match spare_*_low [$net getName]] ? $net : [continue]} }]
 foreach net $spare_nets {
     $net setDoNotTouch 0
 }

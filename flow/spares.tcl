@@ -88,7 +88,7 @@ while {[gets $handle line] >= 0} {
     $inst setLocation [expr {round($x * $spare_dbu)}] [expr {round($y * $spare_dbu)}]
     $inst setPlacementStatus FIRM
     if {$name eq "tie"} {
-        set tie [odb::dbNet_create $spare_block ${group}_tie]
+        set tie [odb::dbNet_create $spare_block ${group}_low]
         [$inst findITerm L] connect $tie
         lappend spare_gates $inst
         continue
@@ -111,7 +111,7 @@ foreach inst $spare_gates {
     $inst setDoNotTouch 1
 }
 foreach net [$spare_block getNets] {
-    if {[string match spare_*_tie [$net getName]]} {
+    if {[string match spare_*_low [$net getName]]} {
         $net setDoNotTouch 1
     }
 }

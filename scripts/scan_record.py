@@ -67,7 +67,7 @@ def check_spares(path, chains, domains):
         failed = True
     # A clock pin tied low shows as the group's tie net, driven by its TIELO cell.
     for flop, tie in sorted(flops.items()):
-        if not (tie.startswith(f"{flop.rsplit('_', 2)[0]}_tie(") and "TIELO" in tie):
+        if not (tie.startswith(f"{flop.rsplit('_', 2)[0]}_low(") and "TIELO" in tie):
             print(f"spare flop {flop}: clock pin on {tie}, not tied low", file=sys.stderr)
             failed = True
     if not failed:

@@ -271,7 +271,7 @@ def build_list(args):
                         outputs.append(f"{pin}:open")
                         continue
                     outputs.append(f"{pin}:{net}")
-                    if not (master.startswith("TIELO") and net == f"{group}_tie"):
+                    if not (master.startswith("TIELO") and net == f"{group}_low"):
                         connected.append(f"{name}/{pin} ({net})")
                     continue
                 if net is None:
@@ -292,9 +292,9 @@ def build_list(args):
                          "y_um": f"{y * scale:.3f}", "orient": orient, "status": components[name][1],
                          "inputs": ";".join(inputs), "outputs": ";".join(outputs)})
         # The tie net may carry its own group alone.
-        for inst, pin in layout["nets"].get(f"{group}_tie", []):
+        for inst, pin in layout["nets"].get(f"{group}_low", []):
             if not inst.startswith(f"{group}_"):
-                foreign.append(f"{group}_tie: {inst}/{pin}")
+                foreign.append(f"{group}_low: {inst}/{pin}")
     if untied:
         miss(f"{len(untied)} spare inputs not on a tie net driven by a TIELO of their own group, such as {some(untied)}")
     if connected:

@@ -50,12 +50,12 @@ COMPONENTS 38 ;
     - _000101_ INVx1_ASAP7_75t_L + PLACED ( 130032 270 ) FS ;
 END COMPONENTS
 NETS 4 ;
-    - spare_000_tie ( spare_000_tie L ) ( spare_000_flop_0 CLK ) ( spare_000_flop_1 CLK ) ( spare_000_inv1_0 A ) ( spare_000_inv1_1 A ) ( spare_000_inv4 A ) ( spare_000_buf2 A ) ( spare_000_buf4 A ) ( spare_000_nand2_0 A )
+    - spare_000_low ( spare_000_tie L ) ( spare_000_flop_0 CLK ) ( spare_000_flop_1 CLK ) ( spare_000_inv1_0 A ) ( spare_000_inv1_1 A ) ( spare_000_inv4 A ) ( spare_000_buf2 A ) ( spare_000_buf4 A ) ( spare_000_nand2_0 A )
       ( spare_000_nand2_1 A ) ( spare_000_nand2_1 B ) ( spare_000_nor2_0 A ) ( spare_000_nor2_0 B ) ( spare_000_nor2_1 A ) ( spare_000_nor2_1 B ) ( spare_000_aoi21 A1 )
       ( spare_000_aoi21 A2 ) ( spare_000_aoi21 B ) ( spare_000_oai21 A1 ) ( spare_000_oai21 A2 ) ( spare_000_oai21 B ) ( spare_000_aoi22 A1 ) ( spare_000_aoi22 A2 ) ( spare_000_aoi22 B1 )
       ( spare_000_aoi22 B2 ) ( spare_000_ao22 A1 ) ( spare_000_ao22 A2 ) ( spare_000_ao22 B1 ) ( spare_000_ao22 B2 ) ( spare_000_xor2 A ) ( spare_000_xor2 B ) ( spare_000_xnor2 B )
       ( spare_000_xnor2 A ) ( spare_000_flop_0 D ) ( spare_000_flop_0 SE ) ( spare_000_flop_0 SI ) ( spare_000_flop_1 D ) ( spare_000_flop_1 SE ) ( spare_000_flop_1 SI ) + USE SIGNAL ;
-    - spare_048_tie ( spare_048_tie L ) ( spare_048_flop_0 CLK ) ( spare_048_flop_1 CLK ) ( spare_048_inv1_0 A ) ( spare_048_inv1_1 A ) ( spare_048_inv4 A ) ( spare_048_buf2 A ) ( spare_048_buf4 A ) ( spare_048_nand2_0 A )
+    - spare_048_low ( spare_048_tie L ) ( spare_048_flop_0 CLK ) ( spare_048_flop_1 CLK ) ( spare_048_inv1_0 A ) ( spare_048_inv1_1 A ) ( spare_048_inv4 A ) ( spare_048_buf2 A ) ( spare_048_buf4 A ) ( spare_048_nand2_0 A )
       ( spare_048_nand2_0 B ) ( spare_048_nand2_1 A ) ( spare_048_nand2_1 B ) ( spare_048_nor2_0 A ) ( spare_048_nor2_0 B ) ( spare_048_nor2_1 A ) ( spare_048_nor2_1 B ) ( spare_048_aoi21 A1 )
       ( spare_048_aoi21 A2 ) ( spare_048_aoi21 B ) ( spare_048_oai21 A1 ) ( spare_048_oai21 A2 ) ( spare_048_oai21 B ) ( spare_048_aoi22 A1 ) ( spare_048_aoi22 A2 ) ( spare_048_aoi22 B1 )
       ( spare_048_aoi22 B2 ) ( spare_048_ao22 A1 ) ( spare_048_ao22 A2 ) ( spare_048_ao22 B1 ) ( spare_048_ao22 B2 ) ( spare_048_xor2 A ) ( spare_048_xor2 B ) ( spare_048_xnor2 B )
