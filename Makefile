@@ -120,7 +120,7 @@ route: $(ROUTE_OUT)
 $(BUILD)/route/inputs.sha256: $(GRT_OUT) FORCE
 	@$(STAMP) $@ $(GRT_OUT) $(SDC_FUNC) flow/route.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_HOOKS) \
 	    -- "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_TIME_LIMIT) $(FILL_CELLS) $(HOLD_MARGIN) $(SLEW_MARGIN) $(RCX_RULES)" \
-	    "$(SETUP_MARGIN)"
+	    "$(SETUP_MARGIN) $(ROUTE_HOLD_MARGIN)"
 
 $(ROUTE_OUT): $(BUILD)/route/inputs.sha256
 	STAGE_IN=$(GRT_OUT) STAGE_DIR=$(BUILD)/route $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/route/log.txt

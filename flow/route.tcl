@@ -24,15 +24,17 @@ route_in_detail $out/drc.rpt $::env(ROUTE_TIME_LIMIT)
 # runs on the functional ones with scan_en free of its case analysis, so that the
 # repair sees the slews of its tree. The functional rounds keep SETUP_MARGIN in
 # hand, since the repair otherwise stops at 0 ps and the last few ps then fall to
-# chance.
+# chance. Every round aims hold at ROUTE_HOLD_MARGIN, above the 10 ps of the
+# earlier stages: a scan link from one flop's QN straight into its neighbour's SI
+# otherwise keeps whatever its clock-to-output gives (13.06 ps at FF in run 017).
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 read_constraints $::env(SDC_FUNC)
-repair_extracted $::env(RCX_RULES) $::env(HOLD_MARGIN) $::env(SLEW_MARGIN) 1 $::env(SETUP_MARGIN)
+repair_extracted $::env(RCX_RULES) $::env(ROUTE_HOLD_MARGIN) $::env(SLEW_MARGIN) 1 $::env(SETUP_MARGIN)
 read_constraints $::env(SDC_SHIFT)
-repair_extracted $::env(RCX_RULES) $::env(HOLD_MARGIN) $::env(SLEW_MARGIN) 0
+repair_extracted $::env(RCX_RULES) $::env(ROUTE_HOLD_MARGIN) $::env(SLEW_MARGIN) 0
 read_constraints $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
-repair_extracted $::env(RCX_RULES) $::env(HOLD_MARGIN) $::env(SLEW_MARGIN) 1 $::env(SETUP_MARGIN)
+repair_extracted $::env(RCX_RULES) $::env(ROUTE_HOLD_MARGIN) $::env(SLEW_MARGIN) 1 $::env(SETUP_MARGIN)
 read_constraints $::env(SDC_FUNC)
 set violations [mend_route]
 puts "router violations: $violations"
