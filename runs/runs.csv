@@ -15,3 +15,5 @@ date,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 2026-12-20,014-grid-via-cuts,0d1defd (sign-off at 5c0a986),signoff,13.0,0.0,13.2,0,0,18418,clean clone: SIGNOFF PASS with rebuilt views and every own check; M5-M6 and M7-M8 via arrays cut to 2/4 and 4 rows: stock-class DRC markers 52886 against 90706; IR 1.54% VDD 2.49% VSS; skew 36.3 ps insertion 265.4 ps; SLVT 20.5%; bt ports at 578 ps: write channel +89.1 ps and only bt_rd_rsp_ready misses (-18.5 ps)
 2026-12-20,015-io-eco,5e9a856,signoff,13.0,0.0,13.2,0,0,18416,second revision by make eco on run 014: SIGNOFF PASS and every own check; read channel on the east edge; 144 cells added 247 removed 10 resized 0 moved 445 nets rerouted (0.62% of instances); bt ports at 578 ps: worst +47.8 ps setup (bt_rd_rsp_ready) +22.4 ps hold; skew and insertion equal to the base
 2026-12-20,016-release-1.0,6963ab1,signoff release,13.0,0.0,13.2,0,0,18416,signoff run --release on the layouts of runs 014 and 015: SIGNOFF PASS for cgra_tile (29 checks) and cgra_tile_eco (30 checks) with every figure within 2% of the record
+2026-12-20,017-spares-decap,9aa05c1,signoff,34.5,0.0,13.1,0,0,18527,clean clone: SIGNOFF PASS and every own check but hold fell below 1.0's (+13.058 against +13.236 ps: a QN-to-SI scan link in u_xbar); 49 spare groups (882 cells 114.3 um2); decap fill; M6 straps 0.544 um; input buffers on s_axi_bready and s_axi_rready; IR 2.503% worse rail; 43668 stock-class DRC markers; routed netlist proved equal to the RTL (own check)
+2026-12-20,018-routed-hold-margin,8daeb01,signoff,34.4,0.0,17.4,0,0,18580,clean clone: SIGNOFF PASS with --record and every own check; repair after routing aims hold at 15 ps; IR 1.55% VDD 2.50% VSS; 43683 stock-class DRC markers; 65711 cells; SLVT 20.3%; skew 36.4 ps insertion 268.0 ps; leakage 3.464 mW; power 116.9 mW; 36991 decaps 85.8 pF
