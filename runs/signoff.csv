@@ -3,31 +3,31 @@ cgra_tile,bench_ops_per_cycle,10.597
 cgra_tile,bench_ops_per_cycle_chest,10.597
 cgra_tile,bench_ops_per_cycle_fir,11.098
 cgra_tile,bench_ops_per_cycle_sad,11
-cgra_tile,cell_area_um2,8358.35
+cgra_tile,cell_area_um2,8530.38
 cgra_tile,core_area_um2,30728.3
 cgra_tile,die_area_um2,30751
 cgra_tile,excepted_endpoints,0
 cgra_tile,exceptions,2
-cgra_tile,hold_slack_ns,0.013236
+cgra_tile,hold_slack_ns,0.017354
 cgra_tile,period_ns,1.111
-cgra_tile,power_mw,116.759
-cgra_tile,setup_slack_ns,0.012974
+cgra_tile,power_mw,116.873
+cgra_tile,setup_slack_ns,0.034375
 cgra_tile,synth_cells,54948
 cgra_tile,timed_endpoints,25418
-cgra_tile,wire_length_um,749883
+cgra_tile,wire_length_um,738900
 cgra_tile_eco,bench_ops_per_cycle,10.597
 cgra_tile_eco,bench_ops_per_cycle_chest,10.597
 cgra_tile_eco,bench_ops_per_cycle_fir,11.098
 cgra_tile_eco,bench_ops_per_cycle_sad,11
-cgra_tile_eco,cell_area_um2,8354.3
+cgra_tile_eco,cell_area_um2,8528.6
 cgra_tile_eco,core_area_um2,30728.3
 cgra_tile_eco,die_area_um2,30751
 cgra_tile_eco,excepted_endpoints,0
 cgra_tile_eco,exceptions,2
-cgra_tile_eco,hold_slack_ns,0.013236
+cgra_tile_eco,hold_slack_ns,0.017354
 cgra_tile_eco,period_ns,1.111
-cgra_tile_eco,power_mw,116.747
-cgra_tile_eco,setup_slack_ns,0.012962
+cgra_tile_eco,power_mw,116.858
+cgra_tile_eco,setup_slack_ns,0.034657
 cgra_tile_eco,synth_cells,54948
 cgra_tile_eco,timed_endpoints,25418
-cgra_tile_eco,wire_length_um,742523
+cgra_tile_eco,wire_length_um,731502
