@@ -235,3 +235,96 @@ below has its run or test.
        inversion and its ``clk`` and ``clk_axi`` flops; shift hold between the
        two is timed in the shift mode.
      - run 012 record; ``views/cgra_tile/cgra_tile_scan.txt``
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read again for what a chip team checks before it takes a hard
+block for tapeout: a metal-only path for late fixes, decoupling in the rows, drawn
+widths that the technology allows, and power in the views. Each case has its run
+or test; the fixes make release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Release check: a clean checkout of f35915b with an empty build folder and
+       the locked limits beside it ran ``make signoff``.
+     - none
+     - Nothing to fix: SIGNOFF PASS with 30 checks, lock and goals included, every
+       own check passing, and every figure equal to run 014's (setup +12.974 ps,
+       hold +13.236 ps, VSS drop 2.485%, 52,886 stock-class markers), in 69
+       minutes. The same state rebuilt here to global route gave run 014's
+       congestion map exactly (1,283 gcell edges over capacity, 1.35% of the die).
+     - run 014; release check of f35915b
+   * - D2
+     - The M6 grid straps were 0.576 um wide, a width that the technology LEF's M6
+       width table (0.032, 0.16, 0.288, 0.416, 0.544 um) does not list.
+     - high
+     - M6 straps of 0.544 um with the strap centres kept (0.128 um between the
+       pair). ``make check-grid-widths`` holds every supply segment of the routed
+       layout to its layer's table, or to WIDTH and MAXWIDTH where the layer has
+       none, and refuses a bad layout.
+     - run 018: every layer passes; IR drop 1.55% VDD, 2.50% VSS (run 014:
+       1.54%, 2.49%)
+   * - D3
+     - No spare cell in either revision, so any fix after the base masks would need
+       new base masks.
+     - high
+     - 49 groups of 18 cells (specification, Late changes) on a 24 um array after
+       global placement, clear of the keep-out, halos, taps, the read-channel strip
+       and run 014's congested gcells; inputs on the group's TIELO, outputs open,
+       FIRM and dont_touch. 882 cells, 114.3 um2, 1.35% of the cells; every logic
+       cell within 19.3 um of a group. The list is a hand-off view of both
+       revisions, and the ECO must keep every spare in place.
+     - ``make check-spares``, ``check-eco-spares``, scan record; runs 018 and 019;
+       ``runs/cgra_tile_spares.png``
+   * - D4
+     - The rows were filled with filler cells only.
+     - medium
+     - The fill takes the widest decap that fits each gap of four sites or more,
+       and filler the rest: 36,991 decaps, 85.8 pF between the rails at SS
+       (98.6 pF at TT), 0.44 uW of leakage at SS, against sign-off's 3.42 mW
+       (the kit's Liberty has no decap, so these are simulated from the kit's
+       netlists). The deck, LVS and the router's checks pass with them, so no
+       place keeps filler for a rule.
+     - ``make decap-char``, ``decap-report``; runs 017 and 018
+   * - D5
+     - The timing models carried no power, which the SoC needs to sum over four
+       tiles.
+     - medium
+     - Each model carries its corner's leakage as ``cell_leakage_power``, taken in
+       the session that writes it. The integration notes give the workload power at
+       SS by part, with the SRAMs' share marked as an estimate.
+     - ``make views-power``, ``views-power-bad``; run 018
+   * - D6
+     - Sign-off's RTL comparison passed with 395 of 18,355 compare points resting
+       on 20,000 random cycles, while the README and the verification notes
+       claimed equivalence with the RTL.
+     - medium
+     - The points are registers fed by arithmetic (multiplier products, operand
+       and result registers, local files, counters), whose cones synthesis and
+       repair rebuild beyond a point-by-point proof. ``make equiv-final`` proves
+       the routed netlist equal to the RTL as a whole, with every point proved;
+       the documents say what each check proves.
+     - runs 017 and 018 (own check ``equiv-final``), ``equiv-final-bad``
+   * - D7
+     - The second revision's changed east strip may not lie in the deck's 68
+       sampled windows.
+     - medium
+     - Further draws of the deck with ``--seed`` on the revision's layout until
+       every window over the strip was checked.
+     - run 019: its own draw and seeds 2 and 3 check seven of the strip's ten
+       windows and pass; seed 16 (rows 2 and 8) was stopped unfinished, and the
+       southern window (y 0 to 10 um) was drawn by no seed read, so three stay open
+   * - D8
+     - The README's picture showed the macros and clock nets only.
+     - low
+     - The README shows the placed units of the routed base.
+     - ``runs/cgra_tile_units.png`` (``make picture-units``)

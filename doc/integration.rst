@@ -11,8 +11,9 @@ Figures
 -------
 
 Every figure that a layout run produces is kept in this one table. The base's
-layout is the one of run 014 (``014-grid-via-cuts``, built at commit 0d1defd), its
-sign-off of record. Sign-off figures are at SS unless a corner is named.
+layout is the one of run 018 (``018-routed-hold-margin``, built at commit 8daeb01
+from a clean checkout), its sign-off of record. Sign-off figures are at SS unless a
+corner is named.
 
 .. list-table::
    :header-rows: 1
@@ -21,32 +22,38 @@ sign-off of record. Sign-off figures are at SS unless a corner is named.
      - value
      - source
    * - setup slack, SS
-     - +13.0 ps
-     - run 014, sign-off
+     - +34.4 ps
+     - run 018, sign-off
    * - hold slack, FF
-     - +13.2 ps
-     - run 014, sign-off
+     - +17.4 ps
+     - run 018, sign-off
    * - clock insertion of ``clk`` at SS, min / mean / max
-     - 219.8 / 233.0 / 256.1 ps
-     - ``make views`` on the layout of run 014
+     - 222.3 / 234.9 / 258.7 ps
+     - ``make views`` on the layout of run 018
    * - clock insertion of ``clk`` at FF, min / mean / max
-     - 128.3 / 142.3 / 160.7 ps
-     - ``make views`` on the layout of run 014
+     - 133.4 / 144.9 / 163.0 ps
+     - ``make views`` on the layout of run 018
    * - clock insertion of ``clk_axi`` at SS, min / mean / max
-     - 235.2 / 238.7 / 241.0 ps
-     - ``make views`` on the layout of run 014
+     - 232.1 / 234.8 / 235.7 ps
+     - ``make views`` on the layout of run 018
    * - clock insertion of ``clk_axi`` at FF, min / mean / max
-     - 141.1 / 144.9 / 147.1 ps
-     - ``make views`` on the layout of run 014
+     - 141.3 / 144.1 / 146.0 ps
+     - ``make views`` on the layout of run 018
    * - static IR drop of the tile, fed at the bumps
-     - 1.54% (9.7 mV) on VDD, 2.49% (15.7 mV) on VSS
-     - run 014, sign-off ``ir``
+     - 1.55% (9.8 mV) on VDD, 2.50% (15.8 mV) on VSS
+     - run 018, sign-off ``ir``
    * - power on the workload, SS
-     - 116.8 mW
-     - run 014, sign-off ``power``
+     - 116.9 mW (see Power)
+     - run 018, sign-off ``power``
+   * - leakage in the timing models
+     - 3.397 mW (SS), 2.483 mW (TT), 2.424 mW (FF)
+     - ``make views`` on the layout of run 018
+   * - spare cells
+     - 49 groups, 882 cells, 114.3 um2
+     - ``make check-spares`` on the layout of run 018
    * - scan chains
      - 16 chains, 11 of 357 flops (inverting) and 5 of 358
-     - ``make views`` on the layout of run 014
+     - ``make views`` on the layout of run 018
 
 Clocks
 ------
@@ -197,6 +204,46 @@ abstract figure for each macro) and their share of the IR drop are estimates, an
 so are the models' arcs that pass through them. The macros are empty in the tile's
 GDS, and layout checks treat them as black boxes.
 
+Power
+-----
+
+The SoC sums the tile's power over four copies. Each timing model carries the
+tile's total leakage at its own corner as ``cell_leakage_power``, computed from the
+cells' and macros' Liberty leakage in the session that writes that model:
+
+=======  ==========  ===================  ==============
+model    leakage     of it, SRAM macros   conditions
+=======  ==========  ===================  ==============
+SS       3.397 mW    2.320 mW             0.63 V, 100 C
+TT       2.483 mW    2.320 mW             0.70 V, 25 C
+FF       2.424 mW    2.320 mW             0.77 V, 0 C
+=======  ==========  ===================  ==============
+
+The SRAMs have one Liberty view, at typical conditions, so their 128.9 uW each
+stands at every corner, and their share is an estimate. The decap cells of the row
+fill have no Liberty; simulated from the kit's netlists they add 0.44 uW at SS
+(85.8 pF between the rails), which the figures leave out.
+
+On the sign-off workload (the chest loop of the bench, at 1111 ps) the tile draws
+116.9 mW at SS (run 018). Sign-off measures it on the routed netlist with its
+extracted parasitics and the simulated activity of every pin, clocks and gating
+included. For each SRAM it takes the internal power and leakage of the macro's
+typical Liberty view at that activity and adds the stated figure of the
+specification (2.5 mW for each context macro, 5 mW for each other macro), so the
+macros' share is an estimate twice over.
+
+========================================================  ========
+part                                                      power
+========================================================  ========
+SRAM macros, from their Liberty view at the activity      46.1 mW
+SRAM macros, the stated figures added                     60.0 mW
+clock network                                             1.66 mW
+registers                                                 3.31 mW
+combinational logic                                       5.80 mW
+total                                                     116.9 mW
+of the total, leakage of all cells and macros             3.46 mW
+========================================================  ========
+
 Hand-off views
 --------------
 
@@ -216,6 +263,8 @@ file                        committed  contents
 ``cgra_tile_shift.sdc``
 ``cgra_tile_pins.csv``      yes        pin order: edge, order, port, layer, coordinates
 ``cgra_tile_scan.txt``      yes        scan chains
+``cgra_tile_spares.csv``    yes        spare cells: group, master, place, and what each
+                                       input is tied to
 ``cgra_tile.v``             no         gate netlist without fill and taps
 ``cgra_tile_physical.v``    no         gate netlist with fill, taps and supply pins
 ``cgra_tile_SS.spef`` etc.  no         parasitics for each corner
@@ -254,8 +303,9 @@ clock tree is the base's, and its insertion delays lie within 0.1 ps of the base
 Open
 ----
 
-- The models cover timing only, with no power tables. On run 014's layout the SS
-  model's port slack lies within 19.8 ps of sign-off's for setup and 25.3 ps for hold,
-  and reads hold 16.2 ps optimistic at ``bt_rd_req_addr`` (run 014's record), so keep
-  that much hold margin at the read request's inputs.
+- The models carry leakage but no internal or switching power tables; the workload
+  power above stands in for them. On run 014's layout the SS model's port slack lay
+  within 19.8 ps of sign-off's for setup and 25.3 ps for hold, and read hold 16.2 ps
+  optimistic at ``bt_rd_req_addr`` (run 014's record), so keep that much hold margin
+  at the read request's inputs.
 - The SRAMs' figures rest on estimates, as above.

@@ -1,6 +1,58 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 keeps the two revisions of release 1.0 and makes them ready for late
+fixes and for the SoC's power budget. Both revisions carry spare-cell groups for a
+metal-only change, decap in the row fill, M6 straps at a width that the technology
+allows, and leakage in their timing models. The next change planned is a
+metal-only functional fix on the second revision that uses these spares.
+
+=======================  ================================  ================================
+item                     base                              second revision
+=======================  ================================  ================================
+sign-off of record       run 018, SIGNOFF PASS             run 019, SIGNOFF PASS
+release run              run 020, SIGNOFF PASS             run 020, not ended yet
+setup / hold slack       +34.4 ps (SS) / +17.4 ps (FF)     +34.7 ps (SS) / +17.4 ps (FF)
+IR drop, worse rail      2.50%                             2.50%
+spare cells              882 in 49 groups, 114.3 um2       the same cells in the same places
+hand-off views           ``views/cgra_tile/``              ``views/cgra_tile_eco/``
+=======================  ================================  ================================
+
+What changed from 1.0:
+
+- Spare cells: 49 groups of 18 (inverters and buffers in two strengths, NAND2,
+  NOR2, AOI21, OAI21, AOI22, AO22, XOR2, XNOR2, two scan flops and a tie cell),
+  1.35% of the cells, every logic cell within 19.3 um of a group. The list is a
+  hand-off view (``cgra_tile_spares.csv``), and the specification's section on late
+  changes gives the mix and its reasons.
+- Decap in every gap of four sites or more: 36,991 cells, 85.8 pF between the rails
+  at SS, 0.44 uW of leakage.
+- M6 grid straps of 0.544 um, a width of the M6 table, with the same centres.
+- Each timing model carries its corner's leakage; the integration notes give the
+  workload power at SS by part.
+- A buffer on each input port that drives gates (``s_axi_bready``,
+  ``s_axi_rready``), and margins of 20 ps of setup and 15 ps of hold in the repair
+  after routing: setup +34.4 ps and hold +17.4 ps, against 1.0's +13.0 ps and
+  +13.2 ps.
+- The routed netlist is proved equal to the RTL as a whole (``make equiv-final``).
+- The ECO script keeps the spares and takes a hold target of 21 ps on global routes
+  (16 ps in 1.0).
+
+Known limits of this release:
+
+- Paths through the SRAMs, their power and their share of the IR drop rest on
+  typical-only views derated by 10%, and are estimates. So is the SRAMs' share of
+  the models' leakage.
+- The deck reports 43,683 markers (run 018) in rule classes that stock blocks also
+  break; sign-off does not judge them.
+- The decaps' capacitance and leakage are simulated from the kit's netlists and
+  are in no Liberty figure.
+- The models have no internal or switching power tables.
+- The testbench's known weaknesses are listed in ``doc/verification.rst``.
+
 Release 1.0
 -----------
 
@@ -43,6 +95,6 @@ Known limits of this release:
   break. Sign-off does not judge them; run 014's record attributes them to the
   kit's cells, the router and the grid's via stacks.
 - The M6 grid straps are 0.576 um wide, which the technology LEF's M6 width table
-  does not list; the deck's width rules pass them.
-- The Liberty models have no power tables.
+  does not list; the deck's width rules pass them (0.544 um in release 1.1).
+- The Liberty models have no power tables (leakage in release 1.1).
 - The testbench's known weaknesses are listed in ``doc/verification.rst``.

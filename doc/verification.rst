@@ -103,6 +103,62 @@ context memories' request, is caught by ``test=array``. The two branches left th
 the full write and read buffers of the block-transfer port holding their second entry,
 are reached by the full-buffer burst.
 
+Equivalence
+-----------
+
+Sign-off's ``rtl`` check pairs each register of the final netlist with the RTL's by
+name and proves its next state, clock and reset, and every output and macro input.
+It spends a fixed effort on each compare point and leaves a point that it cannot
+decide to random simulation (64 runs of 20,000 cycles), which is evidence, not a
+proof. On the routed netlist of release 1.0 it left 395 of 18,355 points so; on the
+placed netlist of the same state, 403:
+
+=====================================================  ======
+registers left to random cycles (placed netlist)       points
+=====================================================  ======
+top-row multiplier products                            160
+top-row operand and write-back registers               90
+array output registers, rows 1 and 2                   84
+array local files, rows 1 and 2                        28
+sequencer operation counter, fetch address and valids  41
+=====================================================  ======
+
+Every one of them is fed by arithmetic: the multiplier's partial products, the
+ALU's adders, compares and shifts behind the twelve-way operand select, the central
+file's bypass, and the counter and address adders. Synthesis rebuilds these cones
+for timing, most of all on its worst paths (the context reads of array row 1 into
+its local files), and the repair in placement and routing resizes and buffers them
+again, so the two sides of such a point share too little structure for a proof
+point by point. Clock gates, resets and X are not the cause: every register's clock
+and reset is proved, and the reference holds no X.
+
+``make equiv-final`` closes these points with the project's own equivalence job. It
+proves the routed netlist equal to the RTL as a whole, at every output and macro pin
+and over all input sequences, with the registers matched by the job and the
+synthesis stages as its guide. It works on a copy of the netlist without the scan
+outputs, fill, decap and tap cells, and spares that drive nothing, and holds
+``scan_en`` at 0. Any outcome but a proof of every compare point fails.
+``make equiv-final-bad`` turns the gate in front of one bit of row 1's first local
+file into its opposite and must fail; the job cannot trace a fault that deep from an
+unknown start state, so it ends without a proof (after about 15 minutes) rather
+than with a difference, which counts as a failure.
+
+=============================================  ======  =================  =======
+netlist                                        cells   result             time
+=============================================  ======  =================  =======
+placed, release 1.0 state                      62,849  equivalent         32 s
+globally routed, release 1.0 state             64,123  equivalent         36 s
+placed, one local-file gate swapped            62,849  no proof, refused  881 s
+routed, run 018 (spares taken off the copy)    64,829  equivalent         51 s
+=============================================  ======  =================  =======
+
+On run 018's layout sign-off's own check left 406 of 18,355 points to random
+cycles, of the same kinds as above, and ``make equiv-final`` proved all 1,423
+compare points of the job.
+
+Glitches on clocks and resets, and scan mode, are not judged by this job. Sign-off's
+own check is unchanged and still prints its note.
+
 Known weaknesses
 ----------------
 

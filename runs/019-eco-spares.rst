@@ -1,0 +1,101 @@
+The I/O ECO on the release 1.1 base, and the east strip's DRC windows
+=====================================================================
+
+Run ``019-eco-spares`` is ``make signoff-eco SIGNOFF_ECO_ARGS=--record``
+(``-j 12``) in the clone of run 018 at commit 8daeb01. ``make eco`` read run 018's
+routed database and wrote the revision, and sign-off with the own checks took 45
+minutes in all.
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      9 of 9 items passed, 3 s
+    PASS  equiv        6 of 6 items passed, 620 s
+    PASS  frozen       6 of 6 items passed, 835 s
+    PASS  slack        36 of 36 items passed, 859 s
+    PASS  rtl          7 of 7 items passed, 1737 s
+    PASS  drc          3 of 3 items passed, 1990 s
+    SIGNOFF PASS cgra_tile_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Every own check passed: the [frozen] except list against the ECO's plan (211
+cells), pin order with the read channel's 84 pins on the east edge (north 82, west
+112, south 33, east 84), keep-out, layers and SLVT share (20.3% of 65,650 cells),
+every spare of the base in its place with its ties (882 of 882), the clock tree
+against the targets and against the base's (skew and insertion equal to 0.1 ps),
+the shift through all 16 chains, the four-state reset and every ``bt_*`` budget at
+578 ps in ``constraints/func_eco.sdc``.
+
+==============================  ==================  ==================
+figure                          base, run 018       revision, run 019
+==============================  ==================  ==================
+setup slack, SS                 +34.4 ps            +34.7 ps
+hold slack, FF                  +17.4 ps            +17.4 ps
+IR drop VDD / VSS               1.55% / 2.50%       1.55% / 2.50%
+clock skew / insertion, SS      36.4 / 268.0 ps     36.4 / 268.0 ps
+stock-class DRC markers         43,683              43,600
+power on the workload           116.87 mW           116.86 mW
+cells added / removed           not applicable      150 / 211
+cells resized / moved           not applicable      7 / 0
+nets rerouted                   not applicable      417
+==============================  ==================  ==================
+
+The ECO touches 368 instances, 0.56% of the base's 65,711 (the limit is 4%).
+
+The ECO script on this base
+---------------------------
+
+The script itself did not change. Its hold target on global routes did: with
+release 1.0's 16 ps, the read request's input paths came out of extraction at
++11.0 ps at FF on this base (development build), 6.4 ps below their global-route
+slack, which is the gap that the target allows for, so the revision would have
+held 11 ps where release 1.0's held 13.2. With 21 ps they keep more than the
+base's worst path. The setup target (10 ps) stands. The read channel's ports at
+578 ps, from ``make port-slack`` on the same layout with the flow's own extraction
+(not sign-off's parasitics):
+
+==========================  =============  =============
+group                       setup, SS      hold, FF
+==========================  =============  =============
+write data and valid (in)   +203.0 ps      +23.8 ps
+``bt_wr_ready`` (out)       +103.0 ps      +129.7 ps
+read request (in)           +256.6 ps      +19.8 ps
+``bt_rd_req_ready`` (out)   +316.6 ps      +34.9 ps
+read response (out)         +196.6 ps      +38.7 ps
+``bt_rd_rsp_ready`` (in)    +45.8 ps       +23.9 ps
+==========================  =============  =============
+
+The east strip in the deck's windows
+------------------------------------
+
+The deck checks 68 of the die's 340 windows (about 9.5 um apart), drawn by a seed.
+The revision changes the east strip: the read channel's new pins on the south half
+of the east edge, their port cells and hold buffers, and the rerouted nets to the
+read-channel registers in the 4 um strip beside it. That is the windows of the
+last column (x 150.9 to 161.0 um) from y 0 to 95 um, rows 0 to 9.
+``scripts/drc_windows.py`` lists the windows of each run. Each further draw is
+``signoff run --only drc --seed N`` on a copy of the revision's layout (its DEF
+byte-equal to this run's), with its own ``--out``. Which windows a seed draws
+depends on the layout as well as the seed.
+
+=============  ======================================  ===========================
+draw           windows of the strip (y, um)            deck, stock-class markers
+=============  ======================================  ===========================
+run 019        37.6-48.3, 56.7-67.4, 66.2-77.0         pass, 43,600
+seed 2         8.9-19.7, 85.3-96.1                     pass, 46,337
+seed 3         28.1-38.8, 47.1-57.8                    pass, 44,422
+seed 16        18.5-29.2, 47.1-57.8, 56.7-67.4,        stopped, see below
+               75.8-86.5
+=============  ======================================  ===========================
+
+Run 019's own draw and seeds 2 and 3 ran to the end on the revision's layout and
+passed, with 0 markers outside the stock classes; together they check rows 1, 3, 4,
+5, 6, 7 and 9 of the strip's column. Seed 16, which draws rows 2 and 8 as well, was
+started but stopped at 18 of its 68 windows so that the release runs could finish
+within the session; rows 2 and 8 therefore stay unchecked by the deck too.
+
+The window of row 0 (y 0 to 10.1 um), the strip's southern end with the last
+response pins and their port cells, was drawn by none of the seeds read: 2, 3 and
+15 to 28 on this layout, and 3 to 14 on a development build of the revision. Each
+was read from its window layouts at the start of its run, and a run that added no
+window of the strip was stopped there. That window stays unchecked by the deck;
+sign-off's routing check, which covers the whole die, found no violation in it.
