@@ -83,15 +83,14 @@ draw           windows of the strip (y, um)            deck, stock-class markers
 run 019        37.6-48.3, 56.7-67.4, 66.2-77.0         pass, 43,600
 seed 2         8.9-19.7, 85.3-96.1                     pass, 46,337
 seed 3         28.1-38.8, 47.1-57.8                    pass, 44,422
-seed 16        18.5-29.2, 47.1-57.8, 56.7-67.4,        stopped, see below
+seed 16        18.5-29.2, 47.1-57.8, 56.7-67.4,        pass, 43,949
                75.8-86.5
 =============  ======================================  ===========================
 
-Run 019's own draw and seeds 2 and 3 ran to the end on the revision's layout and
-passed, with 0 markers outside the stock classes; together they check rows 1, 3, 4,
-5, 6, 7 and 9 of the strip's column. Seed 16, which draws rows 2 and 8 as well, was
-started but stopped at 18 of its 68 windows so that the release runs could finish
-within the session; rows 2 and 8 therefore stay unchecked by the deck too.
+Run 019's own draw and seeds 2, 3 and 16 ran to the end on the revision's layout
+and passed, with 0 markers outside the stock classes; together they check rows 1 to
+9 of the strip's column. Seed 16 was paused while the release runs used the machine
+and then resumed.
 
 The window of row 0 (y 0 to 10.1 um), the strip's southern end with the last
 response pins and their port cells, was drawn by none of the seeds read: 2, 3 and
