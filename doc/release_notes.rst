@@ -14,7 +14,7 @@ metal-only functional fix on the second revision that uses these spares.
 item                     base                              second revision
 =======================  ================================  ================================
 sign-off of record       run 018, SIGNOFF PASS             run 019, SIGNOFF PASS
-release run              run 020, SIGNOFF PASS             run 020, not ended yet
+release run              run 020, SIGNOFF PASS             run 020, SIGNOFF PASS
 setup / hold slack       +34.4 ps (SS) / +17.4 ps (FF)     +34.7 ps (SS) / +17.4 ps (FF)
 IR drop, worse rail      2.50%                             2.50%
 spare cells              882 in 49 groups, 114.3 um2       the same cells in the same places
