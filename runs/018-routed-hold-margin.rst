@@ -58,3 +58,11 @@ the clock network, 3.31 mW in registers and 5.80 mW in combinational logic, with
 3.46 mW of leakage among them. The decap fill of this layout (``make decap-report``
 on the same DEF) holds 36,991 cells, 85.8 pF between the rails at SS and 0.44 uW of
 leakage, which no Liberty figure includes.
+
+The global route of this layout ends with 2,037 entries over capacity after repair,
+on 2,023 distinct gcells (2.15% of the die, against 1.35% in run 014). Read against run 014's over-capacity
+gcells (``flow/spare_avoid.tsv``), 897 of them were over capacity then too, and
+1,003 of the other 1,126 lie within 3 um of one. Only 14 lie within 2 um of a spare
+group. The hot spots over and beside the context macros of columns 1 and 2 grew
+wider rather than moved, and no spare group stands in them. No run isolated the
+cause further, and the detailed route ends with no violation.
