@@ -320,9 +320,8 @@ or test; the fixes make release 1.1.
      - medium
      - Further draws of the deck with ``--seed`` on the revision's layout until
        every window over the strip was checked.
-     - run 019: its own draw and seeds 2, 3 and 16 check nine of the strip's ten
-       windows and pass; the southern one (y 0 to 10 um) was drawn by no seed read
-       and stays open
+     - run 019: its own draw and seeds 2, 3, 16 and 161 check all ten windows of
+       the strip and pass
    * - D8
      - The README's picture showed the macros and clock nets only.
      - low

@@ -74,8 +74,8 @@ read-channel registers in the 4 um strip beside it. That is the windows of the
 last column (x 150.9 to 161.0 um) from y 0 to 95 um, rows 0 to 9.
 ``scripts/drc_windows.py`` lists the windows of each run. Each further draw is
 ``signoff run --only drc --seed N`` on a copy of the revision's layout (its DEF
-byte-equal to this run's), with its own ``--out``. Which windows a seed draws
-depends on the layout as well as the seed.
+byte-equal to this run's, its GDS equal but for time stamps), with its own
+``--out``. Which windows a seed draws depends on the layout as well as the seed.
 
 =============  ======================================  ===========================
 draw           windows of the strip (y, um)            deck, stock-class markers
@@ -85,16 +85,21 @@ seed 2         8.9-19.7, 85.3-96.1                     pass, 46,337
 seed 3         28.1-38.8, 47.1-57.8                    pass, 44,422
 seed 16        18.5-29.2, 47.1-57.8, 56.7-67.4,        pass, 43,949
                75.8-86.5
+seed 161       0.0-10.0, 18.5-29.2, 37.6-48.3          pass, 46,226
 =============  ======================================  ===========================
 
-Run 019's own draw and seeds 2, 3 and 16 ran to the end on the revision's layout
-and passed, with 0 markers outside the stock classes; together they check rows 1 to
-9 of the strip's column. Seed 16 was paused while the release runs used the machine
-and then resumed.
+Run 019's own draw and seeds 2, 3, 16 and 161 ran to the end on the revision's
+layout and passed, with 0 markers outside the stock classes. Together they check all
+ten windows of the strip's column, rows 0 to 9, and their shapes cover 99.6% of the
+box x 152 to 161 um, y 0 to 94.5 um (``scripts/drc_windows.py`` on the five drc
+folders). Seed 16 was paused while the release runs used the machine and then
+resumed. Seed 161 ran with ``-j 12`` in 11 minutes.
 
-The window of row 0 (y 0 to 10.1 um), the strip's southern end with the last
-response pins and their port cells, was drawn by none of the seeds read: 2, 3 and
-15 to 28 on this layout, and 3 to 14 on a development build of the revision. Each
-was read from its window layouts at the start of its run, and a run that added no
-window of the strip was stopped there. That window stays unchecked by the deck;
-sign-off's routing check, which covers the whole die, found no violation in it.
+The window of row 0 (y 0 to 10 um) is the strip's southern end. It holds the pins of
+``bt_rd_rsp_data[0]`` to ``[5]`` and the ends of their wires, and its cells are
+decap, filler and taps only. It was the hardest window to draw. Each seed was read
+from its window layouts at the start of its run, and a run that added no window of
+the strip was stopped there. Of seeds 3 to 14 on a development build and 2, 3, 12 to
+103, 106, 131 to 181 and 183 on this layout (147 seeds), only seed 161 drew it. Over
+the 112 draws whose windows were all listed, a window with 150 or more logic cells
+came in 34% of them on average, and one with no logic cell in 2%.

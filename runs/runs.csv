@@ -17,5 +17,5 @@ date,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 2026-12-20,016-release-1.0,6963ab1,signoff release,13.0,0.0,13.2,0,0,18416,signoff run --release on the layouts of runs 014 and 015: SIGNOFF PASS for cgra_tile (29 checks) and cgra_tile_eco (30 checks) with every figure within 2% of the record
 2026-12-20,017-spares-decap,9aa05c1,signoff,34.5,0.0,13.1,0,0,18527,clean clone: SIGNOFF PASS and every own check but hold fell below 1.0's (+13.058 against +13.236 ps: a QN-to-SI scan link in u_xbar); 49 spare groups (882 cells 114.3 um2); decap fill; M6 straps 0.544 um; input buffers on s_axi_bready and s_axi_rready; IR 2.503% worse rail; 43668 stock-class DRC markers; routed netlist proved equal to the RTL (own check)
 2026-12-20,018-routed-hold-margin,8daeb01,signoff,34.4,0.0,17.4,0,0,18580,clean clone: SIGNOFF PASS with --record and every own check; repair after routing aims hold at 15 ps; IR 1.55% VDD 2.50% VSS; 43683 stock-class DRC markers; 65711 cells; SLVT 20.3%; skew 36.4 ps insertion 268.0 ps; leakage 3.464 mW; power 116.9 mW; 36991 decaps 85.8 pF
-2026-12-20,019-eco-spares,8daeb01,signoff,34.7,0.0,17.4,0,0,18578,second revision by make eco on run 018: SIGNOFF PASS with --record and every own check; 150 cells added 211 removed 7 resized 0 moved 417 nets rerouted (0.56%); every spare in its base place; ECO hold target 21 ps on global routes (16 in 1.0); bt ports at 578 ps worst +45.8 ps setup +19.8 ps hold (own extraction); 43600 stock-class DRC markers
+2026-12-20,019-eco-spares,8daeb01,signoff,34.7,0.0,17.4,0,0,18578,second revision by make eco on run 018: SIGNOFF PASS with --record and every own check; 150 cells added 211 removed 7 resized 0 moved 417 nets rerouted (0.56%); every spare in its base place; ECO hold target 21 ps on global routes (16 in 1.0); bt ports at 578 ps worst +45.8 ps setup +19.8 ps hold (own extraction); 43600 stock-class DRC markers; deck draws of seeds 2 3 16 and 161 pass and cover all ten windows of the east strip
 2026-12-20,020-release-1.1,8daeb01,signoff release,34.4,0.0,17.4,0,0,18580,signoff run --release on the layouts of runs 018 and 019: SIGNOFF PASS for cgra_tile (30 checks) and cgra_tile_eco (31 checks) with every figure equal to the record
