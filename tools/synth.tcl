@@ -36,6 +36,9 @@ set options {}
 foreach param $::env(DESIGN_PARAMS) {
     lappend options -parameter $param
 }
+foreach define $::env(RTL_DEFINES) {
+    lappend options -define $define
+}
 foreach folder $::env(RTL_INCLUDES) {
     lappend options -include $folder
 }

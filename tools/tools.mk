@@ -53,7 +53,7 @@ sim_gates = $(SIM) sim -nospecify --top $(1) -f $(SIM_MODELS) $(MACRO_MODELS) $(
 # The job holds scan_en at 0, and with the divided clock both clocks are listed
 # and the glitch rule is off, so crossings and glitches stay unchecked here.
 EQUIV_WALL ?= 1800
-equiv_ref = $(SYNTH) ref --top $(DESIGN_TOP) $(foreach p,$(DESIGN_PARAMS),-G $(p)) \
+equiv_ref = $(SYNTH) ref --top $(DESIGN_TOP) $(foreach p,$(DESIGN_PARAMS),-G $(p)) $(foreach d,$(RTL_DEFINES),-D $(d)) \
             $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out -o $(1) $(RTL_FILES)
 
 define equiv_job
