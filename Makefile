@@ -22,11 +22,13 @@ SDC_SHIFT   := constraints/shift.sdc
 STAMP       := python3 flow/stamp.py
 
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' $(DESIGN_JSON) $(1))
+json_defines = $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(DESIGN_JSON))
 ifneq ($(wildcard $(DESIGN_JSON)),)
 RTL_FILES    ?= $(call json_list,files)
 RTL_INCLUDES ?= $(call json_list,inc)
+RTL_DEFINES  ?= $(json_defines)
 endif
-export RTL_FILES RTL_INCLUDES SDC_FUNC SDC_SHIFT
+export RTL_FILES RTL_INCLUDES RTL_DEFINES SDC_FUNC SDC_SHIFT
 
 .PHONY: all synth floorplan scan gpl place cts grt route final gds picture final-picture signoff gpl-check equiv check-floorplan check-floorplan-bad \
         early clean-flow FORCE
@@ -38,7 +40,7 @@ synth: $(SYNTH_OUT)
 
 $(BUILD)/synth/inputs.sha256: FORCE
 	@test -n "$(RTL_FILES)" || { echo "no RTL: $(DESIGN_JSON) lists no files"; exit 1; }
-	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) -- "$(DESIGN_PARAMS)" "$(RTL_INCLUDES)" \
+	@$(STAMP) $@ $(RTL_FILES) tools/synth.tcl $(SDC_FUNC) -- "$(DESIGN_PARAMS) $(RTL_DEFINES)" "$(RTL_INCLUDES)" \
 	    "$(DONT_USE_CELLS)" "$(SYNTH_LIBS)" "$(MACRO_LIBS)" "$(SYNTH_EFFORT)" "$(SYNTH_LEAK_PRICE)"
 
 $(SYNTH_OUT): $(BUILD)/synth/inputs.sha256

@@ -144,22 +144,49 @@ read-only register, or an access performed while the core is in reset gets SLVER
 offset   name      access  fields
 =======  ========  ======  ===============================================================
 0x000    CTRL      W       bit 0 START: starts the program at ENTRY if the tile is idle;
-                           ignored while busy. Reads as 0 (OKAY).
+                           ignored while busy, and then sets LOST in the metal-fix
+                           revision. Reads as 0 (OKAY).
 0x004    STATUS    R/W1C   bit 0 BUSY (read-only), bit 1 DONE, bit 2 IRQ, bit 3 ARRAY
-                           (read-only). Writing 1 to DONE or IRQ clears it.
+                           (read-only), bit 4 LOST. Writing 1 to DONE, IRQ or LOST
+                           clears it.
 0x008    ENTRY     R/W     bits [8:0]: first bundle of a program. Reset 0.
-0x00C    IRQ_EN    R/W     bit 0: HALT also sets IRQ. Reset 0.
+0x00C    IRQ_EN    R/W     bit 0: HALT also sets IRQ. Bit 1: a lost START also sets
+                           IRQ. Reset 0.
 0x010    CYCLES    R       cycles of the last array run (specification, Counting)
 0x014    OPS       R       operations of the last array run
 0x018    STALLS    R       stall cycles of the last array run
 0x01C    PC        R       bits [8:0]: address of the bundle last in D
 0x020    SCRATCH   R/W     32 bits, no function. Reset 0.
-0x024    ID        R       0x4347_00RR, RR = ARRAY_ROWS
+0x024    ID        R       0x4347_MMRR, MM = metal revision, RR = ARRAY_ROWS
 =======  ========  ======  ===============================================================
 
 ``done`` is STATUS.DONE and ``irq`` is STATUS.IRQ. HALT sets DONE, and IRQ when
-IRQ_EN is 1. Both hold until written with 1, and a set and a clear in one cycle
-leave the bit set. START while busy changes nothing.
+IRQ_EN bit 0 is 1. Both hold until written with 1, and a set and a clear in one cycle
+leave the bit set.
+
+LOST, IRQ_EN bit 1 and the metal revision in ID exist only in the metal-fix revision
+(``cgra_tile_mfix``). In the base and the second revision LOST and IRQ_EN bit 1 read
+as 0 and ignore writes, a START while busy changes nothing, and ID reads 0x4347_00RR.
+
+=============  ======================  ======================  ======================
+ID field       base                    second revision         metal-fix revision
+=============  ======================  ======================  ======================
+MM             0x00                    0x00                    0x01
+ID at 2 rows   0x4347_0002             0x4347_0002             0x4347_0102
+=============  ======================  ======================  ======================
+
+Lost starts
+~~~~~~~~~~~
+
+A CTRL write with START = 1 (strobe 0 set) is performed in one core cycle, like every
+access. If BUSY is 0 in that cycle, the program starts. If BUSY is 1, the write is
+lost: LOST is 1 from the next core edge on, and so is IRQ (and ``irq``) when IRQ_EN
+bit 1 is 1 in that cycle. Either way the write gets OKAY. LOST holds until a STATUS
+write with bit 4 set and strobe 0 clears it, or until the core reset. A set and a
+clear in one cycle would leave LOST set, as they leave DONE, but the two are separate
+accesses and never share a cycle. A START while idle never sets LOST, and neither does
+a CTRL write with START = 0 or with strobe 0 clear. Clearing IRQ leaves LOST as it is,
+and clearing LOST leaves IRQ.
 
 Channels and order
 ~~~~~~~~~~~~~~~~~~

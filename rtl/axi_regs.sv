@@ -5,7 +5,8 @@
 // edge. Its result waits on clk and goes into B or R at the next clk_axi edge.
 
 module axi_regs #(
-  parameter int ARRAY_ROWS = 2
+  parameter int ARRAY_ROWS = 2,
+  parameter int METAL_REV = 0
 ) (
   input  logic        clk,
   input  logic        clk_axi,
@@ -61,7 +62,7 @@ module axi_regs #(
   localparam logic [9:0] REG_SCRATCH = 10'd8;
   localparam logic [9:0] REG_ID = 10'd9;
 
-  localparam logic [31:0] ID_VALUE = 32'h4347_0000 | 32'(ARRAY_ROWS);
+  localparam logic [31:0] ID_VALUE = 32'h4347_0000 | (32'(METAL_REV) << 8) | 32'(ARRAY_ROWS);
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -141,6 +142,10 @@ module axi_regs #(
   logic [31:0] scratch;
   logic        done_bit;
   logic        irq_bit;
+  logic        start_lost;
+  logic        clear_lost;
+  logic        lost_bit;
+  logic        irq_lost_enable;
 
   assign request_block = axi_rdy_n || core_rdy_n;
 
@@ -268,9 +273,9 @@ module axi_regs #(
     read_value = 32'd0;
     case (word)
       REG_CTRL: read_value = 32'd0;
-      REG_STATUS: read_value = {28'd0, array_mode, irq_bit, done_bit, busy};
+      REG_STATUS: read_value = {27'd0, lost_bit, array_mode, irq_bit, done_bit, busy};
       REG_ENTRY: read_value = {23'd0, entry_bits};
-      REG_IRQ_EN: read_value = {31'd0, irq_enable};
+      REG_IRQ_EN: read_value = {30'd0, irq_lost_enable, irq_enable};
       REG_CYCLES: begin
         read_value = cycles;
         writable = 1'b0;
@@ -323,8 +328,30 @@ module axi_regs #(
           scratch[8*b +: 8] <= w_head_data[8*b +: 8];
       end
       done_bit <= halted || (done_bit && !clear_done);
-      irq_bit <= (halted && irq_enable) || (irq_bit && !clear_irq);
+      irq_bit <= (halted && irq_enable) || (start_lost && irq_lost_enable) || (irq_bit && !clear_irq);
     end
+  end
+
+  // LOST and its interrupt enable
+  // They exist only in the metal-fix revision, which builds them from spare cells,
+  // so the base and the second revision keep the registers they were laid out with.
+  assign start_lost = reg_write && word == REG_CTRL && w_head_strb[0] && w_head_data[0] && busy;
+  assign clear_lost = status_write && w_head_data[4];
+
+  if (METAL_REV != 0) begin : g_lost
+    always_ff @(posedge clk) begin
+      if (core_rst) begin
+        lost_bit <= 1'b0;
+        irq_lost_enable <= 1'b0;
+      end else begin
+        lost_bit <= start_lost || (lost_bit && !clear_lost);
+        if (reg_write && word == REG_IRQ_EN && w_head_strb[0])
+          irq_lost_enable <= w_head_data[1];
+      end
+    end
+  end else begin : g_no_lost
+    assign lost_bit = 1'b0;
+    assign irq_lost_enable = 1'b0;
   end
 
   always_ff @(posedge clk) begin

@@ -1,7 +1,13 @@
 // Vologda-CGRA tile
 
+// Metal revision, from the level's design file
+`ifndef CGRA_METAL_REV
+`define CGRA_METAL_REV 0
+`endif
+
 module cgra_tile #(
-  parameter int ARRAY_ROWS = 2
+  parameter int ARRAY_ROWS = 2,
+  parameter int METAL_REV = `CGRA_METAL_REV
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -88,7 +94,8 @@ module cgra_tile #(
   logic [8:0]  pc;
 
   axi_regs #(
-    .ARRAY_ROWS (ARRAY_ROWS)
+    .ARRAY_ROWS (ARRAY_ROWS),
+    .METAL_REV  (METAL_REV)
   ) u_axi (
     .clk           (clk),
     .clk_axi       (clk_axi),
