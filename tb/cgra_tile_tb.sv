@@ -4,7 +4,15 @@
 module cgra_tile_tb;
 
   localparam int ARRAY_ROWS = 2;
-  localparam logic [31:0] TILE_ID = 32'h4347_0000 | ARRAY_ROWS;
+
+  // metal revision, from the define that also sets the tile's
+`ifdef CGRA_METAL_REV
+  localparam int METAL_REV = `CGRA_METAL_REV;
+`else
+  localparam int METAL_REV = 0;
+`endif
+  localparam bit LOST_BUILT = METAL_REV != 0;
+  localparam logic [31:0] TILE_ID = 32'h4347_0000 | (32'(METAL_REV) << 8) | ARRAY_ROWS;
 
   // register offsets
   localparam logic [11:0] REG_CTRL = 12'h000;
@@ -23,6 +31,11 @@ module cgra_tile_tb;
   localparam int DONE = 1;
   localparam int IRQ = 2;
   localparam int ARRAY = 3;
+  localparam int LOST = 4;
+
+  // Bits that read back. The base and the second revision read LOST and IRQ_EN bit 1 as 0.
+  localparam logic [31:0] STATUS_BITS = 32'h1F;
+  localparam logic [31:0] IRQ_EN_BITS = 32'h3;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
@@ -296,14 +309,18 @@ module cgra_tile_tb;
   // Their loops end on a condition and never by break, which lost the last assignment.
   longint unsigned clk_count = 0;
   longint unsigned done_rose_at = 0;
+  longint unsigned irq_rose_at = 0;
   int unsigned axi_edges = 0;
   logic done_before = 1'b0;
+  logic irq_before = 1'b0;
 
-  // The edge after which done rose is the one before the first edge that samples it high.
+  // The edge after which done rose is the one before the first edge that samples it high, and the same for irq.
   always @(core_mon) begin
     clk_count++;
     if (core_mon.done === 1'b1 && done_before !== 1'b1) done_rose_at = clk_count - 1;
+    if (core_mon.irq === 1'b1 && irq_before !== 1'b1) irq_rose_at = clk_count - 1;
     done_before = core_mon.done;
+    irq_before = core_mon.irq;
   end
 
   always @(axi_mon) axi_edges++;

@@ -19,7 +19,12 @@
   logic [31:0] case_ops = '0;
   logic [31:0] case_stalls = '0;
   bit case_saw_array = 1'b0;
+
+  // IRQ_EN as written, and the LOST and IRQ that lost starts have set since their last clear
   bit irq_enabled = 1'b0;
+  bit lost_irq_enabled = 1'b0;
+  bit lost_expected = 1'b0;
+  bit lost_irq_expected = 1'b0;
 
   // $readmemh targets
   logic [79:0] mem_words [0:CASE_WORDS-1];
@@ -29,6 +34,42 @@
   bit case_uses [0:65535];
 
   class case_runner extends block_transfer_master;
+
+    task set_irq_en(input logic [31:0] value);
+      write_reg(REG_IRQ_EN, value);
+      irq_enabled = value[0];
+      lost_irq_enabled = LOST_BUILT && value[1];
+    endtask
+
+    task expect_irq_en();
+      expect_reg(REG_IRQ_EN, {30'd0, lost_irq_enabled, irq_enabled}, IRQ_EN_BITS);
+    endtask
+
+    // A START written while the bench knows the tile to be busy. The older revisions ignore it.
+    task start_while_busy();
+      write_reg(REG_CTRL, 32'h1);
+      note_lost_start();
+    endtask
+
+    function void note_lost_start();
+      lost_expected = LOST_BUILT;
+      lost_irq_expected |= lost_irq_enabled;
+    endfunction
+
+    // STATUS with LOST and the IRQ of lost starts taken from the mirror
+    task expect_status(input logic [31:0] value);
+      logic [31:0] expected = value;
+
+      expected[LOST] = lost_expected;
+      expected[IRQ] = value[IRQ] || lost_irq_expected;
+      expect_reg(REG_STATUS, expected, STATUS_BITS);
+    endtask
+
+    task write_status(input logic [31:0] value, input logic [3:0] strb = 4'hF);
+      write_reg(REG_STATUS, value, strb);
+      if (strb[0] && value[IRQ]) lost_irq_expected = 1'b0;
+      if (strb[0] && value[LOST]) lost_expected = 1'b0;
+    endtask
 
     task read_beats(input string path, ref beat_t beats[$]);
       int fd;
@@ -112,9 +153,12 @@
         fail($sformatf("%s: done rose %0d cycles after START, limit %0d", what, done_rose_at - case_started_at, limit));
       if (status[BUSY] || status[ARRAY])
         fail($sformatf("%s: STATUS 0x%08h shows DONE while the tile is still busy", what, status));
-      if (status[IRQ] !== irq_enabled)
-        fail($sformatf("%s: STATUS.IRQ is %0d with IRQ_EN %0d", what, status[IRQ], irq_enabled));
-      if (core_mon.done !== 1'b1 || core_mon.irq !== irq_enabled)
+      if (status[IRQ] !== (irq_enabled || lost_irq_expected))
+        fail($sformatf("%s: STATUS.IRQ is %0d with IRQ_EN %0d and %0d from lost starts", what, status[IRQ],
+                       irq_enabled, lost_irq_expected));
+      if (status[LOST] !== lost_expected)
+        fail($sformatf("%s: STATUS.LOST is %0d, expected %0d", what, status[LOST], lost_expected));
+      if (core_mon.done !== 1'b1 || core_mon.irq !== (irq_enabled || lost_irq_expected))
         fail($sformatf("%s: done %b and irq %b after HALT", what, core_mon.done, core_mon.irq));
     endtask
 
@@ -151,8 +195,8 @@
     endtask
 
     task case_clear();
-      write_reg(REG_STATUS, (32'h1 << DONE) | (32'h1 << IRQ));
-      expect_reg(REG_STATUS, 32'h0, 32'h7);
+      write_status((32'h1 << DONE) | (32'h1 << IRQ) | (32'h1 << LOST));
+      expect_status(32'h0);
       if (core_mon.done !== 1'b0 || core_mon.irq !== 1'b0)
         fail($sformatf("case %s: done %b and irq %b after clearing STATUS", case_name, core_mon.done,
                        core_mon.irq));

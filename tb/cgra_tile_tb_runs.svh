@@ -105,7 +105,7 @@
     endtask
 
     task clear_status();
-      write_reg(REG_STATUS, (32'h1 << DONE) | (32'h1 << IRQ));
+      write_status((32'h1 << DONE) | (32'h1 << IRQ) | (32'h1 << LOST));
     endtask
 
     // workload
@@ -152,8 +152,7 @@
       run_case("vliw_slots");
       run_case("vliw_ports");
 
-      write_reg(REG_IRQ_EN, 32'h1);
-      irq_enabled = 1'b1;
+      set_irq_en(32'h1);
       run_case("vliw_hazard");
     endtask
 
@@ -704,9 +703,9 @@
 
       // reset values
       expect_reg(REG_CTRL, 32'h0);
-      expect_reg(REG_STATUS, 32'h0, 32'hF);
+      expect_status(32'h0);
       expect_reg(REG_ENTRY, 32'h0, 32'h1FF);
-      expect_reg(REG_IRQ_EN, 32'h0, 32'h1);
+      expect_irq_en();
       expect_reg(REG_SCRATCH, 32'h0);
       expect_reg(REG_ID, TILE_ID);
       foreach (counters[i]) read_reg(REG_CYCLES + 12'(4 * i), counters[i]);
@@ -729,10 +728,22 @@
         write_reg(REG_ENTRY, entry);
         expect_reg(REG_ENTRY, entry, 32'h1FF);
       end
-      write_reg(REG_IRQ_EN, 32'h1);
-      expect_reg(REG_IRQ_EN, 32'h1, 32'h1);
-      write_reg(REG_IRQ_EN, 32'h0);
-      expect_reg(REG_IRQ_EN, 32'h0, 32'h1);
+      for (int value = 1; value < 5; value++) begin
+        set_irq_en(value % 4);
+        expect_irq_en();
+      end
+
+      // IRQ_EN bit 1 left by writes of other registers
+      set_irq_en(32'h2);
+      write_reg(REG_ENTRY, 32'h1FD);
+      scratch_model = 32'hFFFF_FFFD;
+      write_reg(REG_SCRATCH, scratch_model);
+      expect_irq_en();
+      set_irq_en(32'h0);
+      write_reg(REG_ENTRY, 32'h002);
+      scratch_model = 32'h0000_0002;
+      write_reg(REG_SCRATCH, scratch_model);
+      expect_irq_en();
 
       // strobes
       for (int strb = 0; strb < 16; strb++) begin
@@ -748,10 +759,14 @@
       expect_reg(REG_ENTRY, 32'h0FF, 32'h1FF);
       write_reg(REG_ENTRY, 32'h1FF, 4'b0010);
       expect_reg(REG_ENTRY, 32'h1FF, 32'h1FF);
-      write_reg(REG_IRQ_EN, 32'h1, 4'b0000);
-      expect_reg(REG_IRQ_EN, 32'h0, 32'h1);
-      write_reg(REG_IRQ_EN, 32'h1, 4'b1110);
-      expect_reg(REG_IRQ_EN, 32'h0, 32'h1);
+      write_reg(REG_IRQ_EN, 32'h3, 4'b0000);
+      expect_irq_en();
+      write_reg(REG_IRQ_EN, 32'h3, 4'b1110);
+      expect_irq_en();
+      set_irq_en(32'h3);
+      write_reg(REG_IRQ_EN, 32'h0, 4'b1110);
+      expect_irq_en();
+      set_irq_en(32'h0);
 
       // errors
       write_reg(REG_ENTRY, 32'h0AA);
@@ -762,7 +777,7 @@
       foreach (read_only[i]) write_reg(read_only[i], $urandom, 4'hF, SLVERR);
       expect_reg(REG_SCRATCH, scratch_model);
       expect_reg(REG_ENTRY, 32'h0AA, 32'h1FF);
-      expect_reg(REG_IRQ_EN, 32'h0, 32'h1);
+      expect_irq_en();
       expect_reg(REG_ID, TILE_ID);
       foreach (counters[i]) expect_reg(REG_CYCLES + 12'(4 * i), counters[i]);
 
@@ -773,87 +788,161 @@
       expect_reg(REG_SCRATCH | 12'h2, scratch_model);
 
       axi_status_and_start();
+      axi_lost_start();
       status_set_and_clear();
       axi_counters_hold(counters);
       axi_backpressure();
       axi_write_read_order();
     endtask
 
-    // DONE and IRQ with programs of one bundle, and START while busy
+    // DONE and IRQ with a program of one bundle. A START while idle never sets LOST, even with IRQ_EN bit 1 set.
     task axi_status_and_start();
       int halt_at = $urandom_range(480, 300);
-      int loop_at = $urandom_range(200, 100);
-      logic [31:0] data;
 
       load_bundle(halt_at, OP_HALT);
-      load_countdown(loop_at, 150);
       axi_sync();
 
-      write_reg(REG_IRQ_EN, 32'h1);
-      irq_enabled = 1'b1;
+      set_irq_en(32'h3);
       start_program(halt_at);
       wait_done(200, "HALT program");
-      expect_reg(REG_STATUS, (32'h1 << DONE) | (32'h1 << IRQ), 32'hF);
+      expect_status((32'h1 << DONE) | (32'h1 << IRQ));
       expect_reg(REG_PC, halt_at, 32'h1FF);
 
       write_reg(REG_STATUS, 32'h0);
-      expect_reg(REG_STATUS, (32'h1 << DONE) | (32'h1 << IRQ), 32'hF);
+      expect_status((32'h1 << DONE) | (32'h1 << IRQ));
       write_reg(REG_STATUS, 32'hFFFF_FFFF, 4'b1110);
-      expect_reg(REG_STATUS, (32'h1 << DONE) | (32'h1 << IRQ), 32'hF);
+      expect_status((32'h1 << DONE) | (32'h1 << IRQ));
       write_reg(REG_STATUS, (32'h1 << BUSY) | (32'h1 << ARRAY));
-      expect_reg(REG_STATUS, (32'h1 << DONE) | (32'h1 << IRQ), 32'hF);
+      expect_status((32'h1 << DONE) | (32'h1 << IRQ));
       write_reg(REG_STATUS, 32'h1 << DONE);
-      expect_reg(REG_STATUS, 32'h1 << IRQ, 32'hF);
+      expect_status(32'h1 << IRQ);
       if (core_mon.done !== 1'b0 || core_mon.irq !== 1'b1)
         fail($sformatf("done %b and irq %b after clearing DONE alone", core_mon.done, core_mon.irq));
       write_reg(REG_STATUS, 32'h1 << IRQ);
-      expect_reg(REG_STATUS, 32'h0, 32'hF);
+      expect_status(32'h0);
       if (core_mon.irq !== 1'b0) fail("irq still high after clearing IRQ");
 
       // START sits in byte 0 like the W1C bits
       write_reg(REG_ENTRY, halt_at);
       write_reg(REG_CTRL, 32'hFFFF_FFFF, 4'b1110);
       repeat (20) axi_step();
-      expect_reg(REG_STATUS, 32'h0, 32'hF);
+      expect_status(32'h0);
 
-      write_reg(REG_IRQ_EN, 32'h0);
-      irq_enabled = 1'b0;
+      set_irq_en(32'h0);
       start_program(halt_at);
       wait_done(200, "HALT program without IRQ_EN");
-      expect_reg(REG_STATUS, 32'h1 << DONE, 32'hF);
+      expect_status(32'h1 << DONE);
       clear_status();
+    endtask
 
-      // START while busy is ignored, so PC ends on the countdown's HALT and not on the other program
+    // START while busy is ignored, so PC ends on the countdown's HALT and not on the other program. The
+    // metal-fix revision sets LOST, and IRQ too when IRQ_EN bit 1 is set; the others change nothing.
+    task axi_lost_start();
+      int halt_at = $urandom_range(480, 300);
+      int loop_at = $urandom_range(200, 100);
+      longint unsigned taken;
+
+      load_bundle(halt_at, OP_HALT);
+      load_countdown(loop_at, 400);
+      axi_sync();
+      axi_b_mode = READY_ALWAYS;
+      axi_r_mode = READY_ALWAYS;
+
+      set_irq_en(32'h3);
       start_program(loop_at);
-      expect_reg(REG_STATUS, 32'h1 << BUSY, 32'hF);
+      expect_status(32'h1 << BUSY);
+
+      // writes while busy that hold no START
       write_reg(REG_ENTRY, halt_at);
-      write_reg(REG_CTRL, 32'h1);
-      expect_reg(REG_STATUS, 32'h1 << BUSY, 32'hF);
-      wait_done(800, "countdown program");
-      if (done_rose_at - case_started_at < 500) fail("the countdown ended early, so START while busy was taken");
+      write_reg(REG_CTRL, 32'h0);
+      write_reg(REG_CTRL, 32'hFFFF_FFFE);
+      write_reg(REG_CTRL, 32'hFFFF_FFFF, 4'b1110);
+      write_reg(REG_STATUS, 32'h1 << BUSY);
+      scratch_model = 32'h0000_0011;
+      write_reg(REG_SCRATCH, scratch_model);
+
+      // START parked on the request channels with their valids low is no access
+      drive.s_axi_awaddr = REG_CTRL;
+      drive.s_axi_araddr = REG_CTRL;
+      drive.s_axi_wdata = 32'h1;
+      drive.s_axi_wstrb = 4'hF;
+      repeat (8) axi_step();
+      expect_reg(REG_CTRL, 32'h0);
+      expect_status(32'h1 << BUSY);
+      if (core_mon.irq !== 1'b0) fail("irq rose on a write while busy that held no START");
+
+      // IRQ_EN bit 1 clear: LOST alone
+      set_irq_en(32'h1);
+      start_while_busy();
+      expect_status(32'h1 << BUSY);
+      if (core_mon.irq !== 1'b0) fail("irq rose on a lost START with IRQ_EN bit 1 clear");
+
+      // LOST holds against other writes of bit 4 and falls to its own W1C
+      write_status(32'h1 << LOST, 4'b1110);
+      write_status((32'h1 << DONE) | (32'h1 << IRQ));
+      write_status(32'hFFFF_FFFF, 4'b1110);
+      scratch_model = 32'h0000_0010;
+      write_reg(REG_SCRATCH, scratch_model);
+      write_reg(REG_CTRL, 32'h10);
+      expect_status(32'h1 << BUSY);
+      write_status(32'h1 << LOST);
+      expect_status(32'h1 << BUSY);
+
+      // IRQ_EN bit 1 alone: LOST and IRQ, with irq high from the edge that ends the write's cycle
+      set_irq_en(32'h2);
+      if (core_mon.irq !== 1'b0) fail("irq high before the timed lost START");
+      timed_write(REG_CTRL, 32'h1, taken);
+      note_lost_start();
+      if (LOST_BUILT && irq_rose_at != taken + 1)
+        fail($sformatf("irq rose %0d cycles after the lost START was taken, not 1", longint'(irq_rose_at - taken)));
+      if (!LOST_BUILT && (core_mon.irq !== 1'b0 || irq_rose_at > taken))
+        fail("irq rose on a START while busy in a revision without LOST");
+      expect_status(32'h1 << BUSY);
+
+      // clearing IRQ leaves LOST, and IRQ stays clear with IRQ_EN bit 1 still set
+      write_status(32'h1 << IRQ);
+      expect_status(32'h1 << BUSY);
+      if (core_mon.irq !== 1'b0) fail("irq still high after clearing IRQ with LOST set");
+
+      // clearing LOST leaves IRQ
+      start_while_busy();
+      expect_status(32'h1 << BUSY);
+      write_status(32'h1 << LOST);
+      expect_status(32'h1 << BUSY);
+      if (core_mon.irq !== lost_irq_expected) fail($sformatf("irq %b after clearing LOST alone", core_mon.irq));
+      write_status(32'h1 << IRQ);
+
+      // With IRQ_EN bit 0 clear the countdown's HALT sets DONE alone.
+      wait_done(2000, "countdown program");
+      if (done_rose_at - case_started_at < 1500) fail("the countdown ended early, so a START while busy was taken");
       expect_reg(REG_PC, loop_at + 3, 32'h1FF);
       expect_reg(REG_ENTRY, halt_at, 32'h1FF);
       expect_reg(REG_CTRL, 32'h0);
       clear_status();
+      set_irq_en(32'h0);
     endtask
 
-    // START with AW and W taken at one SoC edge, which is returned in clk_count's units
-    task timed_start(input int entry, output longint unsigned taken);
+    // a write with AW and W taken at one SoC edge, which is returned in clk_count's units
+    task timed_write(input logic [11:0] addr, input logic [31:0] data, output longint unsigned taken);
       logic [1:0] resp;
       bit aw_ok;
       bit w_ok;
       bit b_ok;
 
-      write_reg(REG_ENTRY, entry);
-      case_started_at = clk_count;
       fork
-        axi_aw(REG_CTRL, aw_ok);
-        axi_w(32'h1, 4'hF, w_ok);
+        axi_aw(addr, aw_ok);
+        axi_w(data, 4'hF, w_ok);
       join
       taken = clk_count;
-      if (aw_taken_at != w_taken_at) fail("AW and W of START were taken at different edges");
+      if (aw_taken_at != w_taken_at) fail($sformatf("AW and W of %s were taken at different edges", reg_name(addr)));
       axi_b(resp, b_ok);
-      if (resp !== OKAY) fail($sformatf("START answered %b", resp));
+      if (resp !== OKAY) fail($sformatf("write of %s answered %b", reg_name(addr), resp));
+    endtask
+
+    task timed_start(input int entry, output longint unsigned taken);
+      write_reg(REG_ENTRY, entry);
+      case_started_at = clk_count;
+      timed_write(REG_CTRL, 32'h1, taken);
     endtask
 
     // HALT sets DONE and IRQ in the cycle in which a W1C write of both is performed, and both stay set. A write
@@ -870,8 +959,7 @@
       axi_r_mode = READY_ALWAYS;
       for (int i = 0; i < 12; i++) load_bundle(entry + i, i < 11 ? OP_NOP : OP_HALT);
       axi_sync();
-      write_reg(REG_IRQ_EN, 32'h1);
-      irq_enabled = 1'b1;
+      set_irq_en(32'h1);
       for (int nop = 0; nop < 2 && (nop == 0 || latency % 2 == 0); nop++) begin
         first = entry + nop;
         timed_start(first, started);
@@ -911,8 +999,7 @@
                          core_mon.done, core_mon.irq));
         clear_status();
       end
-      write_reg(REG_IRQ_EN, 32'h0);
-      irq_enabled = 1'b0;
+      set_irq_en(32'h0);
     endtask
 
     // CYCLES, OPS and STALLS belong to the last ARR, so programs without one leave them alone.
@@ -1069,11 +1156,14 @@
     endtask
 
     task expect_core_reset_values();
-      expect_reg(REG_STATUS, 32'h0, 32'hF);
+      lost_expected = 1'b0;
+      lost_irq_expected = 1'b0;
+      expect_status(32'h0);
       expect_reg(REG_ENTRY, 32'h0, 32'h1FF);
-      expect_reg(REG_IRQ_EN, 32'h0, 32'h1);
+      expect_reg(REG_IRQ_EN, 32'h0, IRQ_EN_BITS);
       if (core_mon.done !== 1'b0 || core_mon.irq !== 1'b0) fail("done or irq high after the core reset");
       irq_enabled = 1'b0;
+      lost_irq_enabled = 1'b0;
     endtask
 
     task run_rst_core();
@@ -1083,13 +1173,15 @@
       spare_words(16, spare);
       random_traffic_modes();
 
-      // done and irq high when the first reset comes
-      load_bundle(511, OP_HALT);
+      // done, irq, LOST and both IRQ_EN bits high when the first reset comes
+      load_countdown(508, 150);
       axi_sync();
-      write_reg(REG_IRQ_EN, 32'h1);
-      irq_enabled = 1'b1;
-      start_program(511);
-      wait_done(200, "HALT program");
+      set_irq_en(32'h3);
+      start_program(508);
+      start_while_busy();
+      expect_status(32'h1 << BUSY);
+      wait_done(800, "countdown program");
+      expect_irq_en();
 
       owed_reads_across_reset(phase, spare[0]);
       owed_writes_across_reset(1 - phase, spare[1]);
@@ -1216,8 +1308,7 @@
       axi_sync();
       axi_b_mode = READY_ALWAYS;
       axi_r_mode = READY_ALWAYS;
-      write_reg(REG_IRQ_EN, 32'h1);
-      irq_enabled = 1'b1;
+      set_irq_en(32'h1);
       case_start();
       wait_array_mode();
 
@@ -1235,7 +1326,7 @@
           if (traffic_stop && ar_taken_at > released_at) begin
             first_read_seen = 1'b1;
             expect_taken("the first read after rst_n", ar_taken_at, AXI_AFTER_RST_N - released_mid);
-            if (resp !== OKAY || status[3:0] !== 4'h0)
+            if (resp !== OKAY || (status & STATUS_BITS) !== 32'h0)
               fail($sformatf("the first read after rst_n returned STATUS 0x%08h with %b", status, resp));
           end
         end
@@ -1378,6 +1469,9 @@
       scratch_model = $urandom;
       write_reg(REG_SCRATCH, scratch_model);
       case_start();
+
+      // LOST holds across s_axi_aresetn
+      start_while_busy();
       axi_b_mode = random_ready_mode();
       axi_r_mode = random_ready_mode();
       traffic_stop = 1'b0;
