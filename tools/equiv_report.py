@@ -1,4 +1,4 @@
-"""Judges an eqcheck report.json: a complete proof, or with --refused a netlist left unproved."""
+"""Judges an eqcheck report.json: a proof, a counterexample (--refuted) or no proof (--unproved)."""
 
 import argparse
 import json
@@ -6,7 +6,9 @@ import sys
 
 parser = argparse.ArgumentParser()
 parser.add_argument("report")
-parser.add_argument("--refused", action="store_true")
+modes = parser.add_mutually_exclusive_group()
+modes.add_argument("--refuted", action="store_true")
+modes.add_argument("--unproved", action="store_true")
 args = parser.parse_args()
 
 try:
@@ -22,7 +24,7 @@ except (OSError, ValueError, KeyError) as error:
 # a complete proof
 # Exit 0 alone is not taken on trust: every point must have been compared, and
 # none left open, broken, one-sided or skipped.
-if not args.refused:
+if not (args.refuted or args.unproved):
     faults = []
     if verdict != "EQUIVALENT" or code != 0:
         faults.append(f"verdict {verdict} (exit {code})")
@@ -46,13 +48,28 @@ if not args.refused:
         sys.exit("equivalence not proved: " + "; ".join(faults))
     sys.exit(0)
 
-# the bad input
-# A difference found (exit 1) or no proof at all (exit 2) both refuse it. A job,
-# library or netlist that the checker could not read (exit 3 to 5) is no test.
-if code == 1 and verdict == "NOT EQUIVALENT":
-    print(f"refused: {comparison.get('differences_found')} differences, such as "
-          + ", ".join(str(item) for item in comparison.get("differences", [])[:3]))
-elif code == 2 and verdict == "INCONCLUSIVE" and any(reason.get("code") == "no-proof" for reason in report["reasons"]):
-    print(f"refused: no proof ({report['why']}), {report['resources']['wall_s']:.0f} s")
+# a counterexample
+# The checker must have run the two designs apart: a compare point named on both
+# sides, the frame in which they differ and the inputs that got there. The report
+# cuts a witness short at 256 values, and the waves are not asked for.
+why = f"verdict {verdict} (exit {code})" + (f", {report['why']}" if report.get("why") else "")
+difference = None
+if code == 1 and verdict == "NOT-EQUIVALENT" and comparison.get("difference_kind") == "refuted":
+    difference = next((item for item in comparison.get("differences", []) if item.get("golden")
+                       and item.get("candidate") and item.get("frames", 0) > 0 and item.get("witness")), None)
+if difference:
+    shown = "" if difference.get("witness_complete") else ", cut short in the report"
+    print(f"refuted: {difference['golden']} differs in frame {difference['frames']}, witness of "
+          f"{len(difference['witness'])} values{shown}, {report['resources']['wall_s']:.0f} s")
+    sys.exit(0)
+if args.refuted:
+    sys.exit(f"no counterexample: {why}")
+
+# no proof
+# The deep bad input may end without a proof or a difference (exit 2), which a
+# pass still refuses. A job, library or netlist that the checker could not read
+# (exit 3 to 5) is no test.
+if code == 2 and verdict == "INCONCLUSIVE" and any(reason.get("code") == "no-proof" for reason in report["reasons"]):
+    print(f"undecided: {report['why']}, {report['resources']['wall_s']:.0f} s")
 else:
-    sys.exit(f"the bad input was not judged: verdict {verdict} (exit {code}), {report.get('why')}")
+    sys.exit(f"the bad input was not judged: {why}")

@@ -79,10 +79,12 @@ comma := ,
 equiv_run = $(EQUIV) --config $(1)
 
 # verdict of a run from its report
-# A pass needs every compare point proved, and a bad input must end unproved
-# without the checker refusing its inputs.
+# A pass needs every compare point proved. A bad input must be refuted with a
+# counterexample, or, where it lies too deep for that, at least left unproved,
+# and in no case may the checker refuse its inputs.
 equiv_complete = python3 tools/equiv_report.py $(1)
-equiv_refuted  = python3 tools/equiv_report.py --refused $(1)
+equiv_refuted  = python3 tools/equiv_report.py --refuted $(1)
+equiv_unproved = python3 tools/equiv_report.py --unproved $(1)
 
 # the equivalence target under the checker's name
 .PHONY: eqcheck
