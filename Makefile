@@ -192,7 +192,7 @@ FINAL_DB  := $(BUILD)/final/$(DESIGN_TOP).odb
 FINAL_V   := $(BUILD)/final/$(DESIGN_TOP).v
 OWN_CHECKS := check-layout check-grid-widths check-spares check-clock-tree check-scan check-reset equiv-final
 BAD_CHECKS := check-floorplan-bad check-layout-bad check-grid-widths-bad check-spares-bad check-clock-tree-bad check-scan-bad \
-              check-reset-bad scan-record-bad scan-record-spares-bad
+              check-reset-bad scan-record-bad scan-record-spares-bad equiv-final-bad-axi equiv-final-bad
 .PHONY: own-checks bad-checks scan-record scan-record-bad $(OWN_CHECKS) $(BAD_CHECKS)
 own-checks: $(OWN_CHECKS)
 bad-checks: $(BAD_CHECKS)
@@ -316,7 +316,7 @@ equiv: $(GPL_OUT)
 # the spares that drive nothing. Only a proof of every compare point passes.
 EQUIV_FINAL_IN  ?= $(FINAL_V)
 EQUIV_FINAL_DIR  = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv_final
-.PHONY: equiv-final equiv-final-bad
+.PHONY: equiv-final equiv-final-bad equiv-final-bad-axi
 
 define equiv_final_inputs
 rm -rf $(1) && mkdir -p $(1)/in
@@ -333,14 +333,29 @@ equiv-final: $(FINAL_OUT)
 	cd $(EQUIV_FINAL_DIR) && $(call equiv_run,job.yaml) > run.log 2>&1 || { tail -n 2 $(EQUIV_FINAL_DIR)/run.log; exit 1; }
 	$(call equiv_complete,$(EQUIV_FINAL_DIR)/report.json)
 
-# The check must refuse the netlist with the gate in front of one bit of array
-# row 1's first local file turned into its opposite (an OR into an AND, say).
+# bad inputs
+# Each turns the gate in front of one register bit into its opposite (an OR into
+# an AND, say). The AXI write-address ready is one register from its port, and the
+# job must refute that netlist with a counterexample. The local-file bit of array
+# row 1 is the deep case and is only required to stay unproved. Which gate sits in
+# front of it changes with the layout: on the placed netlist of release 1.0 the job
+# ended undecided after about 15 minutes, and on run 018's routed netlist it found
+# a difference in frame 760. The target prints which of the two it was, and
+# equiv-final refuses the netlist either way.
+EQUIV_BAD_AXI      := u_axi.aw_ready$$_DFF_P_
 EQUIV_BAD_REGISTER := g_row[1].g_col[0].u_fu.g_local[0].q[5]$$_DFF_P_
+
+equiv-final-bad-axi: $(FINAL_OUT)
+	$(call equiv_final_inputs,$(EQUIV_FINAL_DIR)_bad_axi,$(EQUIV_BAD_AXI))
+	grep "^swapped" $(EQUIV_FINAL_DIR)_bad_axi/netlist.log
+	! (cd $(EQUIV_FINAL_DIR)_bad_axi && $(call equiv_run,job.yaml)) > $(EQUIV_FINAL_DIR)_bad_axi/run.log 2>&1
+	$(call equiv_refuted,$(EQUIV_FINAL_DIR)_bad_axi/report.json)
+
 equiv-final-bad: $(FINAL_OUT)
 	$(call equiv_final_inputs,$(EQUIV_FINAL_DIR)_bad,$(EQUIV_BAD_REGISTER))
 	grep "^swapped" $(EQUIV_FINAL_DIR)_bad/netlist.log
 	! (cd $(EQUIV_FINAL_DIR)_bad && $(call equiv_run,job.yaml)) > $(EQUIV_FINAL_DIR)_bad/run.log 2>&1
-	$(call equiv_refuted,$(EQUIV_FINAL_DIR)_bad/report.json)
+	$(call equiv_unproved,$(EQUIV_FINAL_DIR)_bad/report.json)
 
 # sign-off's early checks of both modes on the placed layout
 early: $(PLACE_OUT)
