@@ -138,19 +138,34 @@ and over all input sequences, with the registers matched by the job and the
 synthesis stages as its guide. It works on a copy of the netlist without the scan
 outputs, fill, decap and tap cells, and spares that drive nothing, and holds
 ``scan_en`` at 0. Any outcome but a proof of every compare point fails.
-``make equiv-final-bad`` turns the gate in front of one bit of row 1's first local
-file into its opposite and must fail; the job cannot trace a fault that deep from an
-unknown start state, so it ends without a proof (after about 15 minutes) rather
-than with a difference, which counts as a failure.
 
-=============================================  ======  =================  =======
-netlist                                        cells   result             time
-=============================================  ======  =================  =======
-placed, release 1.0 state                      62,849  equivalent         32 s
-globally routed, release 1.0 state             64,123  equivalent         36 s
-placed, one local-file gate swapped            62,849  no proof, refused  881 s
-routed, run 018 (spares taken off the copy)    64,829  equivalent         51 s
-=============================================  ======  =================  =======
+Two bad inputs show that the job can fail. Each turns the gate in front of one
+register bit into its opposite. In ``make equiv-final-bad-axi`` it is the AND2 in
+front of the AXI write-address ready, one register from ``s_axi_awready``, and the
+job must refute the netlist with a counterexample. On run 018's routed netlist it
+did so within three minutes, with ``s_axi_awready`` different in frame 6. In
+``make equiv-final-bad`` it is the gate in front of bit 5 of row 1's first local
+file, deep in the array, and the job is only required to leave it unproved. On the
+placed netlist of release 1.0 it ended undecided after about 15 minutes, without a
+proof or a difference. On run 018's netlist, where another gate sits there, both
+runs found a difference at a scratchpad write-data pin in frame 760 (after 655 and
+1,042 s). A gate in front of a bit of the scratch register, which only a read of
+that one address shows, stayed undecided after 20 minutes, so it is not used as the
+shallow input. The last three rows below were run with the recipes of commit
+5e588af, the scratch bit with the same recipe aimed at ``u_axi.scratch[19]``, at
+four threads with two jobs side by side.
+
+=============================================  ======  ===================  =======
+netlist                                        cells   result               time
+=============================================  ======  ===================  =======
+placed, release 1.0 state                      62,849  equivalent           32 s
+globally routed, release 1.0 state             64,123  equivalent           36 s
+placed, one local-file gate swapped            62,849  no proof, refused    881 s
+routed, run 018 (spares taken off the copy)    64,829  equivalent           51 s
+routed, run 018, write-address ready gate      64,829  refuted, frame 6     141 s
+routed, run 018, local-file gate swapped       64,829  refuted, frame 760   655 s
+routed, run 018, scratch bit 19 gate swapped   64,829  no proof             1,205 s
+=============================================  ======  ===================  =======
 
 On run 018's layout sign-off's own check left 406 of 18,355 points to random
 cycles, of the same kinds as above, and ``make equiv-final`` proved all 1,423
