@@ -363,9 +363,11 @@ early: $(PLACE_OUT)
 
 include flow/views.mk
 include flow/eco.mk
+include flow/mfix.mk
 include flow/pictures.mk
 include flow/decap.mk
 include flow/spares.mk
+include flow/masks.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -39,6 +39,11 @@ OTHER = "#c8c8c8"
 MACRO_FRAME = "#202020"
 REGION_FRAME = "#808080"
 SPARE_COLOUR = "#ff00ff"
+USED_COLOUR = "#00c000"
+NET_COLOUR = "#008000"
+# A changed net is drawn as lines from its first cell to each other cell; nets
+# with more pins (a clock leaf, the scan enable, a tie) are left out.
+NET_PIN_LIMIT = 8
 # Each spare group is framed this far outside its cells' bounding box, so that
 # a group of two rows stays visible at the usual scale.
 SPARE_MARGIN = 1.5
@@ -265,6 +270,38 @@ def draw_spares(canvas, groups):
         canvas.outline("spare group", frame, SPARE_COLOUR, width=2)
 
 
+def draw_used(canvas, path, cells, sizes, nets, changed_path):
+    """Used spares filled and framed, and the changed nets as lines between their cells."""
+    with open(path) as handle:
+        rows = list(csv.DictReader(handle, delimiter="\t"))
+    if not rows or "spare" not in rows[0]:
+        sys.exit(f"picture: {path} is not a list of used spares")
+    centres = {}
+    for name, (master, x, y, orient) in cells.items():
+        if master in sizes:
+            width, height = sizes[master]
+            centres[name] = (x + width / 2, y + height / 2)
+    for row in rows:
+        if row["spare"] not in cells:
+            sys.exit(f"picture: used spare {row['spare']} is not in the layout")
+        master, x, y, _ = cells[row["spare"]]
+        width, height = sizes[master]
+        canvas.box("used spare", (x, y, x + width, y + height), USED_COLOUR)
+        canvas.outline("used frame", (x - 0.6, y - 0.6, x + width + 0.6, y + height + 0.6), USED_COLOUR, width=2)
+    drawn = 0
+    for name in open(changed_path).read().split():
+        members = [member for member in nets.get(name, []) if member in centres]
+        if len(members) < 2 or len(members) > NET_PIN_LIMIT:
+            continue
+        start = centres[members[0]]
+        for member in members[1:]:
+            end = centres[member]
+            canvas.top.shapes(canvas.layer("changed net", frame=NET_COLOUR, width=1)).insert(
+                db.DPath([db.DPoint(*start), db.DPoint(*end)], 0))
+        drawn += 1
+    return len(rows), drawn
+
+
 def draw_legend(canvas, x, y, entries):
     for label, colours in entries:
         for step, colour in enumerate(colours):
@@ -286,6 +323,8 @@ def main():
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
     parser.add_argument("--title", default="")
     parser.add_argument("--spares", help="spare list to draw the spare groups from")
+    parser.add_argument("--used", help="spares that a metal fix uses (tab-separated, column spare)")
+    parser.add_argument("--changed", help="nets that a metal fix changed, one a line")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -299,6 +338,9 @@ def main():
         spares = read_spares(args.spares, sizes)
         draw_spares(canvas, spares)
         legend.append(("spare group", [SPARE_COLOUR]))
+    if args.used:
+        used_count, net_count = draw_used(canvas, args.used, cells, sizes, nets, args.changed)
+        legend += [("used spare", [USED_COLOUR]), ("changed net", [NET_COLOUR])]
     y = draw_legend(canvas, die[2] + 6, die[3] - 6, legend)
     canvas.text("registers, logic", die[2] + 6, y + 1)
     if args.title:
@@ -314,6 +356,8 @@ def main():
     print(f"unassigned: {logic - len(unit)} of {logic} cells")
     if args.spares:
         print(f"spare groups: {len(spares)}, {sum(len(boxes) for boxes in spares.values())} cells")
+    if args.used:
+        print(f"used spares: {used_count}; changed nets drawn: {net_count} (nets of over {NET_PIN_LIMIT} pins left out)")
 
 
 if __name__ == "__main__":

@@ -14,11 +14,12 @@ spare_list    = python3 scripts/spare_list.py $(1) --lef $(SC_LEFS) $(MACRO_LEFS
 
 # hand-off list
 $(VIEWS_RAW)/spares.sha256: FORCE
-	@$(STAMP) $@ $(VIEWS_LAYOUT).def scripts/spare_list.py $(SPARES_AVOID) \
+	@$(STAMP) $@ $(VIEWS_LAYOUT).def scripts/spare_list.py $(SPARES_AVOID) $(SPARES_USED) \
 	    -- "$(SPARES_REACH) $(KEEPOUT_SIZE) $(MACRO_HALO)"
 
+# A metal fix names the spares that it uses, and the list marks them.
 $(VIEWS_SPARES): $(VIEWS_RAW)/spares.sha256
-	$(call spare_list,$(VIEWS_LAYOUT).def) -o $@ \
+	$(call spare_list,$(VIEWS_LAYOUT).def) $(if $(SPARES_USED),--used $(SPARES_USED)) -o $@ \
 	    --header "$(call views_header,views,scripts/spare_list.py from $(VIEWS_LAYOUT).def)" | tee $(VIEWS_RAW)/spares.log
 
 # list and checks of the final layout
