@@ -22,6 +22,7 @@ def main():
     parser.add_argument("base")
     parser.add_argument("revision")
     parser.add_argument("--within", type=float, required=True, help="largest change of skew or insertion, ps")
+    parser.add_argument("--added", nargs="*", default=[], help="instances that the revision adds as sinks")
     args = parser.parse_args()
     base, revision = read_table(args.base), read_table(args.revision)
 
@@ -33,8 +34,13 @@ def main():
             misses.append(f"{clock} at {corner} is in one table only")
             continue
         before, after = base[key], revision[key]
-        if before.keys() != after.keys():
-            misses.append(f"{clock} at {corner}: the sinks differ ({len(before)} before, {len(after)} after)")
+        # Sinks that the revision adds by name are expected; any other difference is not.
+        added = {pin for pin in after.keys() - before.keys() if pin.split("/")[0] in args.added}
+        if before.keys() != after.keys() - added:
+            misses.append(f"{clock} at {corner}: the sinks differ ({len(before)} before, {len(after)} after, "
+                          f"{len(added)} of them added by name)")
+        elif added:
+            print(f"{clock} at {corner}: {len(added)} sinks added: {' '.join(sorted(added))}")
         figures = {}
         for name, values in (("before", before.values()), ("after", after.values())):
             figures[name] = (max(values) - min(values), max(values))
