@@ -327,3 +327,62 @@ or test; the fixes make release 1.1.
      - low
      - The README shows the placed units of the routed base.
      - ``runs/cgra_tile_units.png`` (``make picture-units``)
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read again before its spares were first used for a change of
+function (release 1.2). Each case has its run or test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The base's global route ends 2.15% of the die over capacity against 1.35%
+       in release 1.0 (run 018), and no run had isolated why, so an all-layer
+       derivative would inherit it unexplained.
+     - low
+     - Nothing to take back. Each of 1.1's three changes ahead of global route
+       (spare groups, input-port buffers, 0.544 um M6 straps), each pair and all
+       three were taken back on the base at global route. No change or pair
+       accounts for the growth, all three together give release 1.0's map gcell
+       for gcell, and over placement seeds 1 to 3 the 1.1 flow averages 1,538
+       entries against 1,576 for the 1.0 flow (615 to 2,155 from seed to seed).
+       The growth is the spread of the figure from one placement to the next. An
+       all-layer revision that wants less overflow must give the wires across the
+       context-macro columns 1 and 2, where 92 to 99% of it lies, more than M6, and
+       judge that over several seeds at the first route. The same reading found
+       that the 0.544 um M6 straps keep the old top edge, so their centres sit
+       16 nm above the 0.576 um straps', not on them as D2 said.
+     - run 021
+   * - E2
+     - The routed equivalence job's only bad input (a gate in front of a bit of
+       array row 1's local file) ended undecided after about 15 minutes on the
+       placed netlist of release 1.0, so the job had never been seen to find a
+       difference, and the metal change of release 1.2 rests on it.
+     - medium
+     - A second bad input, the AND2 in front of ``u_axi.aw_ready`` turned into an
+       OR2, must be refuted with a counterexample: ``tools/equiv_report.py
+       --refuted`` passes only on a NOT-EQUIVALENT verdict whose difference names
+       the compare point and carries a witness. On run 018's netlist it was
+       refuted at ``s_axi_awready`` in frame 6 in 141 s. The deep bad input stays
+       and must end unproved; on the routed netlist of run 018 it was refuted too
+       (frame 760, 655 and 1,042 s). A gate in front of ``u_axi.scratch[19]`` was
+       tried first and ended undecided after 1,205 s.
+     - ``make equiv-final-bad-axi``, ``equiv-final-bad``; doc/verification.rst
+   * - E3
+     - No run had put a spare flop on the clock tree and a scan chain, or a spare
+       gate into a path: the spares of 1.1 were proven placed and tied, not
+       usable.
+     - high
+     - Release 1.2 is that run: the metal-fix revision wires 30 spare gates and 2
+       spare flops in M2 to M5 on the second revision's routed layout, with the
+       flops on the clock leaf of their neighbours and in scan chain 1.
+     - run 022
+

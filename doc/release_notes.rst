@@ -30,7 +30,8 @@ What changed from 1.0:
   changes gives the mix and its reasons.
 - Decap in every gap of four sites or more: 36,991 cells, 85.8 pF between the rails
   at SS, 0.44 uW of leakage.
-- M6 grid straps of 0.544 um, a width of the M6 table, with the same centres.
+- M6 grid straps of 0.544 um, a width of the M6 table, with the old top edge kept, so
+  their centres sit 16 nm above the old ones (run 021).
 - Each timing model carries its corner's leakage; the integration notes give the
   workload power at SS by part.
 - A buffer on each input port that drives gates (``s_axi_bready``,

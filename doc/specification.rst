@@ -617,6 +617,46 @@ wires them, and a spare flop it uses gets its clock from the nearest leaf net of
 tree. The list of every spare cell, with its place and ties, is a hand-off view
 (``views/*/cgra_tile_spares.csv``).
 
+The metal-fix revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+The third level, ``cgra_tile_mfix``, is the first such fix. It reports a START that
+arrives while the tile is busy (STATUS.LOST, with an interrupt under IRQ_EN bit 1)
+and gives its metal revision, 1, in ID bits [15:8] (interface, AXI4-Lite registers).
+The RTL holds both functions behind the top-level parameter ``METAL_REV``, which
+the define ``CGRA_METAL_REV`` of a level's design file sets: ``design.json`` gives
+none, so the base and the second revision synthesize to the netlist that they were
+laid out with, and ``design_mfix.json`` gives 1.
+
+The change is built on the second revision's routed layout. Synthesis of the
+changed RTL shows which registers change: ``irq_bit``, ``read_data[1]``,
+``read_data[4]`` and ``read_data[8]`` get a new term, and ``lost_bit`` and
+``irq_lost_enable`` are new. Every old gate keeps its function, and the new terms
+join at the data pins of those four registers, so no gate of an old cone is left
+driving nothing. The patch (``flow/mfix/patch.txt``) names the gates in the
+spares' kinds and the nets of the access decode that they tap:
+
+==============================  =====  ================================================
+function                        gates  taps
+==============================  =====  ================================================
+a START while busy              5      register write, word address 0, strobe 0,
+                                       data bit 0, BUSY
+LOST and its clear              5      STATUS write, data bit 4, core reset
+IRQ_EN bit 1                    6      register write, word address 3, data bit 1
+IRQ set by a lost START         2      the old next state of ``irq_bit``
+read of IRQ_EN bit 1            4      access performed, word address 3
+read of STATUS bit 4            4      access performed, word address 1
+read of ID bit 8                4      read performed, word address 9
+==============================  =====  ================================================
+
+That is 30 gates and 2 flops. ``flow/mfix/plan.py`` gives each gate the nearest
+free spare of its kind and each flop a spare ``SDFHx1`` beside the register whose
+clock leaf it shares (``start_pulse`` and ``irq_enable``, on the ungated clock). The
+two flops enter scan chain 1 behind ``start_pulse``, so that chain grows by two
+flops and every other chain stays as it was. Only the nets that gain or lose a pin
+are routed again, on M2 to M5, and every other wire, every cell and every layer
+from V5 up stay as they are.
+
 Loop set and throughput
 -----------------------
 
