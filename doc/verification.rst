@@ -40,19 +40,24 @@ run                                    what it covers
 phases)                                during fir, late instruction and context words
                                        used from their next read on (bt_late)
 ``test=axi`` (both phases)             every register, SLVERR, strobes, W1C, AW and W
-                                       order, ready toggling, STATUS set against clear
+                                       order, ready toggling, STATUS set against clear;
+                                       lost starts, LOST and IRQ_EN bit 1 (below)
 ``test=rst_core`` (both phases)        ``rst_n`` alone in mid-traffic, during a kernel,
                                        as a one-cycle pulse, with loads in flight; the
                                        stage timing of the interface document; the
                                        first beat and the first AXI4-Lite transfer at
-                                       their exact edges after the release
+                                       their exact edges after the release; LOST and
+                                       IRQ_EN bit 1 cleared by the core reset
 ``test=rst_axi`` (both phases)         ``s_axi_aresetn`` alone in mid-traffic and during
-                                       a kernel; the first transfers at F3
+                                       a kernel; the first transfers at F3; LOST kept
+                                       across the channel reset
 =====================================  ==================================================
 
 An assertion in every run requires each AXI4-Lite output of the tile to change only
 at an edge of the SoC's own AXI4-Lite clock, which catches a tile clock one core
-cycle off the SoC's. The twelve runs take under a second together in Verilator.
+cycle off the SoC's. The twelve runs take about a second together in Verilator
+(0.94 s at the older setting and 1.07 s at the metal-fix setting in the runs under
+Figures).
 
 Three of the cases above work differently from the rest.
 
@@ -80,23 +85,120 @@ Two scratch versions of the port with a changed ready were also run against the
 burst: a write ready that waits for an empty buffer, and a read ready that allows
 only three outstanding reads. Both failed the ready check within ten edges.
 
+Lost starts and the metal revision
+----------------------------------
+
+The metal-fix revision adds STATUS.LOST, IRQ_EN bit 1 and the metal revision in ID
+(interface document, AXI4-Lite registers and Lost starts). Sign-off passes
+``CGRA_METAL_REV=1`` to the RTL and the bench alike for that revision and no define
+for the base and the second revision. The bench takes its setting from the define,
+and 0 when it is absent, so it builds the same way in any file order. Its register
+mirror holds IRQ_EN bit 1 and the LOST and IRQ that lost starts have set since their
+last clear, so every STATUS read and the end of every case check LOST as well.
+
+Every check below runs at both settings. At the metal-fix setting it expects the
+behaviour of the interface document. At the older setting the same sequence must
+leave LOST and IRQ_EN bit 1 at 0, the START while busy without effect, and ID at
+0x4347_0002.
+
+===========================================================  ============================
+check                                                        runs
+===========================================================  ============================
+IRQ_EN bit 1 read back alone and with bit 0, kept through    ``test=axi``
+writes with strobe 0 clear and writes of ENTRY and SCRATCH
+ID 0x4347_0102 (0x4347_0002), read alone, pipelined, during  ``test=axi``,
+traffic and across ``rst_n``                                 ``test=rst_core``,
+                                                             ``test=rst_axi``
+START while idle with IRQ_EN at 3 leaves LOST at 0           ``test=axi``, and every case
+                                                             through the mirror
+while busy, no LOST from CTRL with START = 0, CTRL with      ``test=axi``
+strobe 0 clear, STATUS bit 0, SCRATCH bit 0, or a START
+parked on the idle AW, W and AR lines with valids low
+lost START with IRQ_EN at 1 sets LOST, not IRQ, and ``irq``  ``test=axi``
+stays low
+lost START with IRQ_EN at 2, AW and W taken at one edge,     ``test=axi``
+sets LOST and IRQ, and ``irq`` rises at the edge that ends
+the write's cycle
+LOST kept through its W1C with strobe 0 clear, the W1C of    ``test=axi``
+DONE and IRQ, and bit 4 written to SCRATCH and CTRL; its
+own W1C clears it
+clearing IRQ leaves LOST, and IRQ stays clear with bit 1     ``test=axi``
+still set; clearing LOST leaves IRQ and ``irq``
+HALT with IRQ_EN at 2 sets DONE alone, and PC shows that     ``test=axi``
+no lost START restarted the program
+LOST, IRQ and both IRQ_EN bits set when ``rst_n`` comes,     ``test=rst_core``
+all read 0 after it
+lost START while fir runs, LOST still set after              ``test=rst_axi``
+``s_axi_aresetn``
+===========================================================  ============================
+
+Sign-off draws its mutants over the whole design, and at the metal-fix setting only
+one of the 50 fell in the new logic (``start_lost && irq_lost_enable`` stuck at 0,
+caught by ``test=axi,phase=1,seed=3``). ``scripts/mutate_lost.py`` therefore applies
+each simple mutant of the new lines of the AXI4-Lite register block, one at a time,
+to a copy of the RTL, builds the bench with sign-off's simulator options and the
+metal-fix define, and runs the twelve runs. A mutant is caught when some run fails
+or hangs, and the script fails when any mutant survives. ``make -f
+flow/mutants_lost.mk mutants-lost`` runs it, and ``mutants-lost-bad`` runs it without
+the two axi runs on two mutants that only those runs reach, where it must fail.
+
+====================================================  =======  ======  ====================
+mutants of the new lines                              count    caught  first failing run
+====================================================  =======  ======  ====================
+START while busy: each term inverted or stuck at 1,   15       15      axi 9, workload 6
+each AND made an OR, the whole stuck at 0
+LOST's clear: each term inverted or stuck at 1, the   6        6       axi 6
+AND made an OR, the whole stuck at 0
+LOST's next state: terms inverted or stuck, the       8        8       axi 4, workload 4
+operators swapped
+resets of LOST and IRQ_EN bit 1 lost or inverted      4        4       rst_core 2, axi 1,
+                                                                       workload 1
+IRQ_EN bit 1's write: data inverted, stuck, from      4        4       axi 4
+bit 0
+IRQ from a lost START: each term inverted or stuck,   6        6       axi 6
+the AND made an OR, the term stuck at 0
+STATUS.LOST and IRQ_EN bit 1 read stuck or inverted   6        6       axi 4, workload 2
+ID: the shift reversed, the OR made an AND, each of   10       10      axi 10
+bits 8 to 15 flipped
+LOST and IRQ_EN bit 1 left out of the metal-fix       1        1       axi 1
+revision
+total                                                 60       60
+====================================================  =======  ======  ====================
+
+Without the two axi runs the other ten runs caught 50 of the 60 (folder
+``/var/cache/cgra_tile/mutants_lost_no_axi``). The ten left need the writes while
+busy that hold no START, the parked START, the W1C of DONE and IRQ with LOST set, the
+IRQ_EN writes, or an IRQ from a lost START, and only ``test=axi`` has those.
+
+The first pass, before the bench parked a START on the idle channels, caught 59 of
+the 60. The survivor was ``reg_write`` stuck at 1 in the START-while-busy term, a
+tile that would take the address and data lines of idle channels for a write and set
+LOST from them. Random idle values almost never form a START at CTRL, so the bench
+now holds the AW and AR addresses at CTRL and the W lines at 1 with every strobe,
+valids low, for eight SoC cycles while the tile is busy, and ``test=axi`` catches it.
+
 Figures
 -------
 
 The figures below are from ``signoff run signoff/cgra_tile.toml --only
-design,bench,coverage,mutants -j 4`` at commit 884d1ba (run folder
-``build/bench_so``). The lock group passed on its own at the same commit. The whole
-sign-off of run 014 gave the same figures.
+design,bench,coverage,mutants -j 4 --out /var/cache/cgra_tile/bench_base`` (the base
+and the second revision share its RTL) and the same with
+``signoff/cgra_tile_mfix.toml`` and ``--out /var/cache/cgra_tile/bench_mfix``, both
+with the bench of commit 47c5f98 and the RTL of commit 6ab4b5f. Both passed. The
+mutants of the new lines are from ``make -f flow/mutants_lost.mk mutants-lost`` with
+the script of commit d002b9b (folder ``/var/cache/cgra_tile/mutants_lost``).
 
-===========================  ===========================================
-figure                       value
-===========================  ===========================================
-operations per cycle         10.597 (chest), sad 11.000, fir 11.098
-lines                        100% (665 of 665)
-branches                     100% (349 of 349)
-mutants, all                 30 of 30 caught
-mutants, control logic       20 of 20 caught
-===========================  ===========================================
+===========================  ========================  ========================
+figure                       base, second revision     metal-fix revision
+===========================  ========================  ========================
+operations per cycle         10.597 (chest), sad       10.597 (chest), sad
+                             11.000, fir 11.098        11.000, fir 11.098
+lines                        100% (665 of 665)         100% (673 of 673)
+branches                     100% (349 of 349)         100% (353 of 353)
+mutants, all                 30 of 30 caught           30 of 30 caught
+mutants, control logic       20 of 20 caught           20 of 20 caught
+mutants of the new lines     not built                 60 of 60 caught
+===========================  ========================  ========================
 
 The mutant that survived at commit 29b0db9, ``u_bt.bt_mem_req`` stuck at 1 in the
 context memories' request, is caught by ``test=array``. The two branches left then,
@@ -184,3 +286,12 @@ Known weaknesses
   another reason passes as long as the readies still fit some order.
 - The first transfers after a one-cycle ``rst_n`` pulse are not timed; only the
   readies are checked edge by edge.
+- LOST is seen only through STATUS reads, which are performed several cycles after
+  the lost START, so a LOST set one cycle late would pass. Its edge is checked only
+  through ``irq``, which the interface sets at the same edge.
+- No lost START is aimed at the cycle in which BUSY falls, and IRQ_EN bit 1 never
+  changes within a few cycles of one.
+- The new-logic mutants are the script's own list of textual mutants of the new
+  lines. A fault elsewhere that only the new function would show is left to
+  sign-off's draw. The script builds with its own model of the kit's clock-gate cell
+  (a latch open while ``CLK`` is low, and an AND).
