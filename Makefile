@@ -321,7 +321,7 @@ EQUIV_FINAL_DIR  = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv_final
 define equiv_final_inputs
 rm -rf $(1) && mkdir -p $(1)/in
 $(call equiv_ref,$(1)/in/ref.v) > $(1)/ref.log 2>&1 || { tail -n 3 $(1)/ref.log; exit 1; }
-EQUIV_NETLIST_IN=$(EQUIV_FINAL_IN) EQUIV_NETLIST_OUT=$(1)/in/netlist.v EQUIV_SWAP='$(2)' \
+EQUIV_NETLIST_IN=$(EQUIV_FINAL_IN) EQUIV_NETLIST_OUT=$(1)/in/netlist.v EQUIV_SWAP='$(2)' EQUIV_RENAME='$(EQUIV_RENAME)' \
     $(PNR_RUN) scripts/equiv_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -n 3 $(1)/netlist.log; exit 1; }
 grep "^equivalence netlist" $(1)/netlist.log
 cp -r $(BUILD)/synth/stages $(1)/in/stages
@@ -368,6 +368,7 @@ include flow/pictures.mk
 include flow/decap.mk
 include flow/spares.mk
 include flow/masks.mk
+include flow/mutants_lost.mk
 
 clean-flow:
 	rm -rf $(BUILD)

@@ -175,7 +175,7 @@ check-mfix-masks: $(MFIX_GDS) $(ECO_GDS)
 # proves the base's, in a make of the level's own folder and design file
 equiv-mfix: $(MFIX_FINAL)
 	$(MAKE) --no-print-directory -f Makefile equiv-mfix-run BUILD=$(MFIX_BUILD) DESIGN_JSON=$(MFIX_DESIGN) \
-	    RTL_DEFINES="$(MFIX_DEFINES)" EQUIV_FINAL_IN=$(MFIX_V)
+	    RTL_DEFINES="$(MFIX_DEFINES)" EQUIV_FINAL_IN=$(MFIX_V) EQUIV_RENAME="$$(tr "\n" " " < $(MFIX_PLAN)/registers.txt)"
 
 equiv-mfix-run:
 	$(call equiv_final_inputs,$(EQUIV_FINAL_DIR))

@@ -1,6 +1,6 @@
 # Mutants of the metal-fix revision's new register logic, included by the Makefile
 
-MUTANTS_LOST_DIR  ?= /var/cache/cgra_tile/mutants_lost
+MUTANTS_LOST_DIR  ?= $(BUILD)/mutants_lost
 MUTANTS_LOST_JOBS ?= 4
 MUTANTS_LOST       = python3 scripts/mutate_lost.py --design design_mfix.json --config signoff/cgra_tile_mfix.toml \
                      --jobs $(MUTANTS_LOST_JOBS) --threads 2

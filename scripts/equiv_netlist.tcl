@@ -77,6 +77,21 @@ foreach net [$block getNets] {
 set kept [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]]
 puts "equivalence netlist: $physical physical cells and $spares spare cells removed, $kept spare cells in use"
 
+# registers built from spare flops
+# EQUIV_RENAME pairs such a flop with the register of the RTL that it becomes
+# (instance=register), so that the check pairs them by name, as the rest.
+if {[info exists ::env(EQUIV_RENAME)]} {
+    foreach pair $::env(EQUIV_RENAME) {
+        lassign [split $pair =] instance register
+        set inst [$block findInst $instance]
+        if {$inst eq "NULL" || $register eq ""} {
+            error "cannot rename $pair"
+        }
+        $inst rename $register
+        puts "renamed $instance to $register"
+    }
+}
+
 # bad input for the check's own test
 # EQUIV_SWAP names a register, and the gate that drives its D pin becomes the
 # cell of the opposite function with the same pins.
