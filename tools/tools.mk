@@ -23,6 +23,8 @@ export LAYOUT_HOOKS
 
 # simulation
 SIM_RUN = $(SIM) sim
+# a Verilator build by the simulator, with Verilator's options
+SIM_VERILATE = $(SIM) verilate
 
 # gate-level simulation with the kit's cell models
 # The kit models its RVT cells alone, and the other flavours are copies under
