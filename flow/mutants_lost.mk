@@ -3,7 +3,7 @@
 MUTANTS_LOST_DIR  ?= $(BUILD)/mutants_lost
 MUTANTS_LOST_JOBS ?= 4
 MUTANTS_LOST       = python3 scripts/mutate_lost.py --design design_mfix.json --config signoff/cgra_tile_mfix.toml \
-                     --jobs $(MUTANTS_LOST_JOBS) --threads 2
+                     --jobs $(MUTANTS_LOST_JOBS) --threads 2 --verilate "$(SIM_VERILATE)"
 
 .PHONY: mutants-lost mutants-lost-bad
 

@@ -4,6 +4,7 @@
 import argparse
 import csv
 import json
+import shlex
 import shutil
 import subprocess
 import sys
@@ -142,7 +143,7 @@ def design_inputs(design_path, config_path):
     }
 
 
-def build(folder, inputs, text, threads):
+def build(folder, inputs, text, threads, verilate):
     """Copy of the RTL with axi_regs.sv as given, and the bench built against it."""
     if folder.exists():
         shutil.rmtree(folder)
@@ -153,7 +154,7 @@ def build(folder, inputs, text, threads):
     (rtl / Path(TARGET).name).write_text(text)
     (folder / "icg.sv").write_text(ICG_MODEL)
 
-    command = ["verilator", *VERILATOR_OPTIONS, *inputs["defines"], "--Mdir", str(folder / "obj"),
+    command = [*shlex.split(verilate), *VERILATOR_OPTIONS, *inputs["defines"], "--Mdir", str(folder / "obj"),
                "--top-module", inputs["top"], f"-I{rtl}", f"-I{ROOT}"]
     command += [f"-I{ROOT / path}" for path in inputs["inc"] + inputs["bench_inc"]]
     command += [str(folder / "icg.sv")] + [str(ROOT / path) for path in inputs["models"]]
@@ -185,10 +186,10 @@ def run_passes(folder, inputs, plusargs, index):
     return done.returncode == 0 and not failed and "BENCH PASS" in lines[-1:]
 
 
-def judge(work, inputs, runs, name, text, threads):
+def judge(work, inputs, runs, name, text, threads, verilate):
     """The first run that fails, or None when every run passes."""
     folder = work / name
-    if not build(folder, inputs, text, threads):
+    if not build(folder, inputs, text, threads, verilate):
         return "build failed"
     for index, plusargs in enumerate(runs):
         if not run_passes(folder, inputs, plusargs, index):
@@ -202,7 +203,8 @@ def main():
     parser.add_argument("--design", default="design_mfix.json")
     parser.add_argument("--config", default="signoff/cgra_tile_mfix.toml", help="for the macros' models")
     parser.add_argument("--runs", help="file of plusargs, one run a line (default: the design's runs)")
-    parser.add_argument("--work", default="/var/cache/cgra_tile/mutants_lost")
+    parser.add_argument("--work", default="build/mutants_lost")
+    parser.add_argument("--verilate", default="verilator", help="command that builds the bench from Verilator's options")
     parser.add_argument("--jobs", type=int, default=4, help="mutants built and run at once")
     parser.add_argument("--threads", type=int, default=2, help="compile threads of each build")
     parser.add_argument("--only", nargs="*", help="names of the mutants to run")
@@ -224,13 +226,13 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
 
     # the bench must pass on the RTL as it is
-    first_failure = judge(work, inputs, runs, "original", original, args.jobs * args.threads)
+    first_failure = judge(work, inputs, runs, "original", original, args.jobs * args.threads, args.verilate)
     if first_failure:
         fail(f"the unmutated RTL fails ({first_failure}), see {work / 'original'}")
     print(f"unmutated RTL: {len(runs)} runs pass")
 
     with ThreadPoolExecutor(args.jobs) as pool:
-        verdicts = dict(zip(texts, pool.map(lambda name: judge(work, inputs, runs, name, texts[name], args.threads),
+        verdicts = dict(zip(texts, pool.map(lambda name: judge(work, inputs, runs, name, texts[name], args.threads, args.verilate),
                                             texts)))
 
     rows = []
