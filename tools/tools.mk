@@ -55,6 +55,9 @@ sim_gates = $(SIM) sim -nospecify --top $(1) -f $(SIM_MODELS) $(MACRO_MODELS) $(
 # The job holds scan_en at 0, and with the divided clock both clocks are listed
 # and the glitch rule is off, so crossings and glitches stay unchecked here.
 EQUIV_WALL ?= 1800
+# Synthesis's record of its stages guides the job; a netlist that no synthesis
+# made goes without it (EQUIV_HINTS empty).
+EQUIV_HINTS ?= in/stages
 equiv_ref = $(SYNTH) ref --top $(DESIGN_TOP) $(foreach p,$(DESIGN_PARAMS),-G $(p)) $(foreach d,$(RTL_DEFINES),-D $(d)) \
             $(foreach lib,$(SYNTH_LIBS) $(MACRO_LIBS),--lib $(lib)) --remove-port scan_out -o $(1) $(RTL_FILES)
 
@@ -71,7 +74,7 @@ clock: [clk]
 constants: {scan_en: 0}
 golden_x: dont_care
 control_rule: off
-hints: ['in/stages']
+$(if $(EQUIV_HINTS),hints: ['$(EQUIV_HINTS)'])
 threads: $(EQUIV_THREADS)
 budget_wall_s: $(EQUIV_WALL)
 report_json: report.json
