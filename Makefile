@@ -315,6 +315,7 @@ equiv: $(GPL_OUT)
 # A copy of the netlist loses its scan outputs, its fill, decap and tap cells and
 # the spares that drive nothing. Only a proof of every compare point passes.
 EQUIV_FINAL_IN  ?= $(FINAL_V)
+EQUIV_STAGES    ?= $(BUILD)/synth/stages
 EQUIV_FINAL_DIR  = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv_final
 .PHONY: equiv-final equiv-final-bad equiv-final-bad-axi
 
@@ -324,7 +325,7 @@ $(call equiv_ref,$(1)/in/ref.v) > $(1)/ref.log 2>&1 || { tail -n 3 $(1)/ref.log;
 EQUIV_NETLIST_IN=$(EQUIV_FINAL_IN) EQUIV_NETLIST_OUT=$(1)/in/netlist.v EQUIV_SWAP='$(2)' EQUIV_RENAME='$(EQUIV_RENAME)' \
     $(PNR_RUN) scripts/equiv_netlist.tcl > $(1)/netlist.log 2>&1 || { tail -n 3 $(1)/netlist.log; exit 1; }
 grep "^equivalence netlist" $(1)/netlist.log
-cp -r $(BUILD)/synth/stages $(1)/in/stages
+$(if $(EQUIV_STAGES),cp -r $(EQUIV_STAGES) $(1)/in/stages)
 printf '%s\n' "$$equiv_job" > $(1)/job.yaml
 endef
 

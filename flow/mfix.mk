@@ -173,9 +173,12 @@ check-mfix-masks: $(MFIX_GDS) $(ECO_GDS)
 
 # equivalence of the routed netlist with the changed RTL, as make equiv-final
 # proves the base's, in a make of the level's own folder and design file
+# The patched netlist descends from the base's synthesis with gates that no
+# synthesis made, so the job goes without synthesis's hints: with the hints of
+# either synthesis it ended undecided (run 022).
 equiv-mfix: $(MFIX_FINAL)
 	$(MAKE) --no-print-directory -f Makefile equiv-mfix-run BUILD=$(MFIX_BUILD) DESIGN_JSON=$(MFIX_DESIGN) \
-	    RTL_DEFINES="$(MFIX_DEFINES)" EQUIV_FINAL_IN=$(MFIX_V) EQUIV_RENAME="$$(tr "\n" " " < $(MFIX_PLAN)/registers.txt)"
+	    RTL_DEFINES="$(MFIX_DEFINES)" EQUIV_FINAL_IN=$(MFIX_V) EQUIV_STAGES= EQUIV_HINTS= EQUIV_RENAME="$$(tr "\n" " " < $(MFIX_PLAN)/registers.txt)"
 
 equiv-mfix-run:
 	$(call equiv_final_inputs,$(EQUIV_FINAL_DIR))
