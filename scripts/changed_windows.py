@@ -2,10 +2,14 @@
 """DRC windows that hold a changed wire of a metal fix, and seeds whose draws check them.
 
 The changed wires are those of the nets that the fix routed again, in the layout
-before and after it. The windows come from a map of seeds to the windows that each
-seed's draw checks (lines "seed N: x a to b, y c to d; ..."), written from the
-window layouts of stopped sign-off runs by scripts/drc_windows.py.
+before and after it. The deck cuts the die into a lattice of windows of about
+10 um. A map gives, for each seed, the windows that its draw checks (lines "seed
+N: x a to b, y c to d; ...", written from the window layouts of stopped sign-off
+runs by scripts/drc_windows.py); a window's extent there includes the shapes that
+cross its edges, so it is known by its centre.
 """
+
+import math
 
 import argparse
 import re
@@ -43,7 +47,21 @@ def wire_boxes(path, nets, scale=1000.0):
     return boxes
 
 
-def read_map(path):
+def lattice(width, height, size):
+    columns, lines = math.ceil(width / size), math.ceil(height / size)
+    return [(width * column / columns, width * (column + 1) / columns, height * line / lines, height * (line + 1) / lines)
+            for column in range(columns) for line in range(lines)]
+
+
+def square_of(window, squares):
+    x, y = (window[0] + window[1]) / 2, (window[2] + window[3]) / 2
+    found = [square for square in squares if square[0] <= x < square[1] and square[2] <= y < square[3]]
+    if len(found) != 1:
+        sys.exit(f"changed_windows.py: a mapped window centred at {x:.1f}, {y:.1f} is in no lattice window")
+    return found[0]
+
+
+def read_map(path, squares):
     seeds = {}
     for number, line in enumerate(open(path), 1):
         match = re.match(r"seed (\d+):(.*)$", line.strip())
@@ -52,7 +70,7 @@ def read_map(path):
         windows = re.findall(r"x (-?[\d.]+) to (-?[\d.]+), y (-?[\d.]+) to (-?[\d.]+)", match.group(2))
         if not windows:
             sys.exit(f"changed_windows.py: {path}:{number}: a seed with no windows")
-        seeds[int(match.group(1))] = {tuple(float(value) for value in window) for window in windows}
+        seeds[int(match.group(1))] = {square_of(tuple(float(value) for value in window), squares) for window in windows}
     if not seeds:
         sys.exit(f"changed_windows.py: {path} maps no seed")
     return seeds
@@ -70,16 +88,19 @@ def main():
     parser.add_argument("nets", help="nets that the fix routed again, one a line")
     parser.add_argument("map", help="seeds and their windows")
     parser.add_argument("--drawn", nargs="*", type=int, default=[], help="seeds already run in full")
+    parser.add_argument("--die", nargs=2, type=float, default=(161.0, 191.0), help="die width and height, um")
+    parser.add_argument("--window", type=float, default=10.0, help="the deck's window size, um")
     args = parser.parse_args()
 
     nets = set(open(args.nets).read().split())
     boxes = wire_boxes(args.before, nets) + wire_boxes(args.after, nets)
     if not boxes:
         sys.exit("changed_windows.py: no wires of the changed nets")
-    seeds = read_map(args.map)
-    windows = set().union(*seeds.values())
-    changed = sorted(window for window in windows if any(overlaps(window, box) for box in boxes))
-    print(f"{len(boxes)} wire statements of {len(nets)} nets; {len(changed)} of the {len(windows)} mapped windows hold them")
+    squares = lattice(*args.die, args.window)
+    seeds = read_map(args.map, squares)
+    changed = sorted(square for square in squares if any(overlaps(square, box) for box in boxes))
+    print(f"{len(boxes)} wire statements of {len(nets)} nets; {len(changed)} of the {len(squares)} windows hold them; "
+          f"{len(seeds)} seeds mapped")
 
     # greedy cover, after the seeds already run
     left = set(changed)
@@ -98,7 +119,7 @@ def main():
     for window in changed:
         by = [seed for seed in chosen if window in seeds[seed]]
         print(f"  x {window[0]:.1f} to {window[1]:.1f}, y {window[2]:.1f} to {window[3]:.1f}: "
-              f"{'seeds ' + ' '.join(map(str, by)) if by else 'no mapped seed'}")
+              f"{'seeds ' + ' '.join(map(str, by)) if by else 'in no chosen draw'}")
     print(f"seeds: {' '.join(map(str, chosen))}")
     if left:
         print(f"FAIL  {len(left)} windows with changed wires are in no mapped draw")
