@@ -300,6 +300,33 @@ The second revision is built in ``build/cgra_tile_eco`` by ``make eco``, and
 ``views/cgra_tile_eco/``). The SoC integrates the second revision's views. Its
 clock tree is the base's, and its insertion delays lie within 0.1 ps of the base's.
 
+The metal-fix revision
+----------------------
+
+``cgra_tile_mfix`` is the second revision with a change of function made in M2 to
+M5 on its spare cells (specification, Late changes). Nothing changes at the pins:
+the abstract, the pin order and the port budgets are the second revision's, and
+``make views-mfix`` builds its views by the same recipe into
+``views/cgra_tile_mfix/``. Take those views for a tile of this revision; the
+abstract is equal to the second revision's, and the timing models and constraint
+files differ only by the new internal paths and the reference register of the port
+budgets, which follows the clock tree's two new sinks.
+
+For software, three things change (interface, AXI4-Lite registers):
+
+====================  ===============================  ===============================
+register              base and second revision         metal-fix revision
+====================  ===============================  ===============================
+STATUS bit 4 (LOST)   reads 0                          a START while busy sets it;
+                                                       write 1 to clear
+IRQ_EN bit 1          reads 0, ignores writes          a lost START also sets IRQ
+ID                    0x4347_0002                      0x4347_0102
+====================  ===============================  ===============================
+
+A driver can read ID bits [15:8] to learn whether LOST is there. A driver written
+for the second revision runs unchanged on this one, since LOST and IRQ_EN bit 1
+reset to 0 and raise no interrupt unless IRQ_EN bit 1 is set.
+
 Open
 ----
 

@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 adds a third level, the metal-fix revision ``cgra_tile_mfix``: a
+change of function made in metal alone on the second revision's released layout,
+with its spare cells. Software sees three changes, and the pins see none:
+
+- STATUS bit 4, LOST: a CTRL write with START = 1 while BUSY is 1 sets it; write 1
+  to clear; the core reset clears it.
+- IRQ_EN bit 1: a lost START also sets STATUS.IRQ, and so ``irq``.
+- ID bits [15:8] give the metal revision: 0x4347_0102 here, 0x4347_0002 in the
+  base and the second revision.
+
+The base and the second revision are release 1.1's layouts. Their RTL now holds
+the new function behind ``METAL_REV``, off in their design file, and their
+synthesis is byte-equal to 1.1's.
+
+=======================  ==========================  ==========================  ==========================
+item                     base                        second revision             metal-fix revision
+=======================  ==========================  ==========================  ==========================
+layout                   run 018's                   run 019's                   run 022, on run 019's
+setup / hold slack       +34.4 / +17.4 ps            +34.7 / +17.4 ps            +34.7 / +17.4 ps
+new logic, worst paths   not applicable              not applicable              +59.4 ps setup, +29.5 ps
+                                                                                 hold (own extraction)
+change                   not applicable              I/O ECO, 0.56%              32 spares, 66 nets,
+                                                                                 masks M2 to M5, V1 to V4
+hand-off views           ``views/cgra_tile/``        ``views/cgra_tile_eco/``    ``views/cgra_tile_mfix/``
+=======================  ==========================  ==========================  ==========================
+
+What changed from 1.1:
+
+- The RTL's metal-fix function, selected per level by the define
+  ``CGRA_METAL_REV`` in the level's design file (``design_mfix.json``), with the
+  bench checking the new behaviour at that setting and the old one at the others;
+  60 mutants of the new logic are each caught (``make mutants-lost``).
+- The metal-fix stage (``flow/mfix/``): the plan finds the tapped nets by
+  simulation against a model of the register block, maps 30 gates and 2 flops
+  onto the nearest spares, and the layout stage rewires them and routes only the
+  changed nets on M2 to M5. The flops hang on the clock leaf of their neighbours
+  and join scan chain 1, which grows to 359 flops.
+- A per-layer comparison of two layouts (``make check-mfix-masks``), which
+  refuses a change outside the allowed layers.
+- The routed equivalence has a bad input that it must refute with a counterexample
+  (``equiv-final-bad-axi``), and each level's own proof of its routed netlist.
+- Review of release 1.1 (E1 to E3 in the design review): 1.1's larger global-route
+  overflow is the spread between placements (run 021).
+
+Known limits of this release:
+
+- The limits of release 1.1 below stand for all three levels.
+- The deck samples 68 of 340 windows a run. 27 windows hold a wire that the metal
+  fix changed; run 022's record lists which draws checked which of them.
+
 Release 1.1
 -----------
 

@@ -19,3 +19,5 @@ date,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 2026-12-20,018-routed-hold-margin,8daeb01,signoff,34.4,0.0,17.4,0,0,18580,clean clone: SIGNOFF PASS with --record and every own check; repair after routing aims hold at 15 ps; IR 1.55% VDD 2.50% VSS; 43683 stock-class DRC markers; 65711 cells; SLVT 20.3%; skew 36.4 ps insertion 268.0 ps; leakage 3.464 mW; power 116.9 mW; 36991 decaps 85.8 pF
 2026-12-20,019-eco-spares,8daeb01,signoff,34.7,0.0,17.4,0,0,18578,second revision by make eco on run 018: SIGNOFF PASS with --record and every own check; 150 cells added 211 removed 7 resized 0 moved 417 nets rerouted (0.56%); every spare in its base place; ECO hold target 21 ps on global routes (16 in 1.0); bt ports at 578 ps worst +45.8 ps setup +19.8 ps hold (own extraction); 43600 stock-class DRC markers; deck draws of seeds 2 3 16 and 161 pass and cover all ten windows of the east strip
 2026-12-20,020-release-1.1,8daeb01,signoff release,34.4,0.0,17.4,0,0,18580,signoff run --release on the layouts of runs 018 and 019: SIGNOFF PASS for cgra_tile (30 checks) and cgra_tile_eco (31 checks) with every figure equal to the record
+2026-12-20,021-e1-overflow,8d631e9,grt,9.0,,,0.0215,,,release 1.1's changes ahead of global route taken back one at a time and in pairs on the base: none accounts for 2.15% against 1.35%; all three taken back give run 014's map exactly; over placement seeds 1 to 3 the 1.1 flow gives 2037 1961 615 entries and the 1.0 flow 1283 2155 1291
+2026-12-20,022-metal-fix,b538f24,signoff,34.7,0.0,17.4,0,0,18578,metal-fix revision on run 019's layout (development folder): 30 spare gates and 2 spare flops; 0 cells added removed resized or moved; 66 nets rerouted on M2 to M5; masks M2 V1 V2 M3 V3 M4 V4 M5 changed; sign-off 30 checks passed and record not yet written; new logic +59.4 ps setup +29.5 ps hold (own extraction); routed netlist EQUIVALENT (own check 57 s); 43604 stock-class DRC markers
