@@ -273,6 +273,28 @@ On run 018's layout sign-off's own check left 406 of 18,355 points to random
 cycles, of the same kinds as above, and ``make equiv-final`` proved all 1,423
 compare points of the job.
 
+The metal-fix revision's routed netlist is proved against the changed RTL by
+``make equiv-mfix``, the same job on its own copy. Two things differ. The two
+spare flops that became ``u_axi.lost_bit`` and ``u_axi.irq_lost_enable`` take
+those names in the copy, from the plan, since the job pairs registers by name
+first. And the job runs without synthesis's stages as its guide: the netlist
+descends from the base's synthesis with 30 gates that no synthesis made, and with
+either synthesis's stages the job found no relation between the registers. On
+run 022's layout:
+
+=============================================  ======  ===================  =======
+job                                            cells   result               time
+=============================================  ======  ===================  =======
+spare flops under their own names, with the    64,818  no proof             1,170 s
+stages of the changed RTL's synthesis
+flops renamed, same stages                     64,818  no proof             1,001 s
+flops renamed, the base's stages               64,818  no proof             916 s
+flops renamed, no stages                       64,818  equivalent           57 s
+=============================================  ======  ===================  =======
+
+Sign-off's ``rtl`` check on the same netlist left 413 of 18,361 points to random
+cycles, and its ``equiv`` check against the resynthesised netlist passed.
+
 Glitches on clocks and resets, and scan mode, are not judged by this job. Sign-off's
 own check is unchanged and still prints its note.
 
