@@ -26,7 +26,7 @@ MFIX_ENV       := SDC_FUNC=$(SDC_FUNC_ECO) MFIX_EDITS=$(MFIX_PLAN)/edits.tcl MFI
 
 $(MFIX_ROUTE) $(MFIX_FINAL) check-mfix-clock-tree: override PNR_THREADS := $(MFIX_THREADS)
 
-.PHONY: mfix-paths equiv-mfix-run picture-mfix mfix-except check-mfix-except mfix mfix-synth mfix-plan signoff-mfix mfix-checks views-mfix views-mfix-commit check-mfix-layout \
+.PHONY: scan-record-mfix scan-record-mfix-bad mfix-paths equiv-mfix-run picture-mfix mfix-except check-mfix-except mfix mfix-synth mfix-plan signoff-mfix mfix-checks views-mfix views-mfix-commit check-mfix-layout \
         check-mfix-clock-tree check-mfix-scan check-mfix-reset check-mfix-spares check-mfix-masks equiv-mfix
 mfix: $(MFIX_GDS)
 mfix-synth: $(MFIX_SYNTH)
@@ -110,7 +110,8 @@ mfix-paths: $(MFIX_FINAL)
 # if any of them did.
 SIGNOFF_MFIX_OUT  ?= build/signoff/cgra_tile_mfix
 SIGNOFF_MFIX_ARGS ?=
-MFIX_OWN_CHECKS := check-mfix-except check-mfix-layout check-mfix-spares check-mfix-clock-tree check-mfix-scan check-mfix-reset check-mfix-masks \
+MFIX_OWN_CHECKS := check-mfix-except check-mfix-layout check-mfix-spares check-mfix-clock-tree scan-record-mfix check-mfix-scan \
+                   check-mfix-reset check-mfix-masks \
                    equiv-mfix
 signoff-mfix: $(MFIX_GDS) views-mfix
 	status=0; \
@@ -154,6 +155,20 @@ check-mfix-clock-tree: $(MFIX_FINAL) $(ECO_FINAL)
 	    --insertion $(CLOCK_INSERTION_TARGETS)
 	python3 flow/eco/clock_change.py $(MFIX_CHECKS)/base_latency.tsv $(MFIX_CHECKS)/clock_latency.tsv \
 	    --within $(MFIX_CLOCK_CHANGE_LIMIT) --added $$(grep -o '"[^"]*"' $(MFIX_PLAN)/except.toml | tr -d '"')
+
+# scan chains with their clock domains, and the spare flops that serve the logic
+scan-record-mfix: check-mfix-clock-tree
+	$(MAKE) --no-print-directory -f Makefile views-mfix
+	python3 scripts/scan_record.py $(MFIX_BUILD)/views/$(DESIGN_TOP)_scan.txt $(MFIX_CHECKS)/clock_latency.tsv \
+	    --spares $(MFIX_BUILD)/views/$(DESIGN_TOP)_spares.csv | tee $(MFIX_CHECKS)/scan_record.tsv
+
+# The record must refuse used spare flops that are in no chain: the second
+# revision's chains with the revision's spare list.
+scan-record-mfix-bad: check-mfix-clock-tree
+	$(MAKE) --no-print-directory -f Makefile views-mfix
+	! python3 scripts/scan_record.py $(ECO_BUILD)/views/$(DESIGN_TOP)_scan.txt $(MFIX_CHECKS)/clock_latency.tsv \
+	    --spares $(MFIX_BUILD)/views/$(DESIGN_TOP)_spares.csv > /dev/null 2> $(MFIX_CHECKS)/scan_record_bad.txt
+	grep -q "used spare flop spare_[0-9]*_flop_[01] (u_axi.lost_bit) is in no chain" $(MFIX_CHECKS)/scan_record_bad.txt
 
 # a shift through every chain, with the two new flops in chain 1
 check-mfix-scan: $(MFIX_FINAL) $(SIM_MODELS)

@@ -39,39 +39,52 @@ def read_domains(path):
 
 
 def read_spare_flops(path):
-    """Spare flops of a spare list (those with a clock pin), each with what its clock pin is tied to."""
+    """Spare flops of a spare list (those with a clock pin): what the clock pin is on, and the use of a used one."""
     with open(path) as text:
         rows = list(csv.DictReader(line for line in text if not line.startswith("#")))
     if not rows or "instance" not in rows[0] or "inputs" not in rows[0]:
         sys.exit(f"{path}: not a spare list")
-    flops = {}
+    flops, uses = {}, {}
     for row in rows:
         pins = dict(item.split(":", 1) for item in row["inputs"].split(";") if item)
         if "CLK" in pins:
             flops[row["instance"]] = pins["CLK"]
-    return flops
+            if row.get("use", "spare") != "spare":
+                uses[row["instance"]] = row["use"]
+    return flops, uses
 
 
 def check_spares(path, chains, domains):
-    flops = read_spare_flops(path)
+    flops, uses = read_spare_flops(path)
     if not flops:
         sys.exit(f"{path}: no spare flops listed")
     failed = False
+    placed = {}
     for chain in chains:
         for flop in chain["flops"]:
-            if flop in flops or flop.startswith("spare_"):
+            if flop in uses:
+                placed[flop] = chain["name"]
+            elif flop in flops or flop.startswith("spare_"):
                 print(f"chain {chain['name']}: spare flop {flop}", file=sys.stderr)
                 failed = True
     for flop in sorted(instance for instance in domains if instance in flops or instance.startswith("spare_")):
-        print(f"spare flop {flop} is a clock-tree sink of {domains[flop]}", file=sys.stderr)
-        failed = True
+        if flop not in uses:
+            print(f"spare flop {flop} is a clock-tree sink of {domains[flop]}", file=sys.stderr)
+            failed = True
     # A clock pin tied low shows as the group's tie net, driven by its TIELO cell.
     for flop, tie in sorted(flops.items()):
-        if not (tie.startswith(f"{flop.rsplit('_', 2)[0]}_low(") and "TIELO" in tie):
+        if flop not in uses and not (tie.startswith(f"{flop.rsplit('_', 2)[0]}_low(") and "TIELO" in tie):
             print(f"spare flop {flop}: clock pin on {tie}, not tied low", file=sys.stderr)
             failed = True
+    # A used spare flop serves the logic: it must be in a chain and a sink of the tree.
+    for flop, use in sorted(uses.items()):
+        if flop not in placed or flop not in domains:
+            print(f"used spare flop {flop} ({use}) is in no chain or no clock domain", file=sys.stderr)
+            failed = True
+        else:
+            print(f"# used spare flop {flop} serves {use}: chain {placed[flop]}, clock {domains[flop]}")
     if not failed:
-        print(f"# spare flops: {len(flops)}, in no chain, clock pins tied low (no clock-tree sink)")
+        print(f"# spare flops: {len(flops) - len(uses)} unused, in no chain, clock pins tied low (no clock-tree sink)")
     return failed
 
 

@@ -290,8 +290,10 @@ def main():
         handle.write("".join(f"{used[name][0]}={role}\n" for name, role, _, _, _ in flops))
     with open(out / "used_spares.tsv", "w") as handle:
         handle.write("spare\tmaster\tfunction\tx_um\ty_um\n")
+        registers = {name: role for name, role, _, _, _ in flops}
         for name, (instance, kind, point) in sorted(used.items(), key=lambda item: item[1][0]):
-            handle.write(f"{instance}\t{MASTERS[kind]}\t{name}\t{point[0] / 1000:.3f}\t{point[1] / 1000:.3f}\n")
+            use = registers.get(name, name)
+            handle.write(f"{instance}\t{MASTERS[kind]}\t{use}\t{point[0] / 1000:.3f}\t{point[1] / 1000:.3f}\n")
     say(f"spares used: {len(used)} ({len(flops)} flops); nets touched: {len(touched)}")
     for name, (instance, kind, point) in used.items():
         say(f"  {name:16s} {instance:20s} {point[0] / 1000:7.2f} {point[1] / 1000:7.2f}")
