@@ -31,3 +31,19 @@ cgra_tile_eco,setup_slack_ns,0.034657
 cgra_tile_eco,synth_cells,54948
 cgra_tile_eco,timed_endpoints,25418
 cgra_tile_eco,wire_length_um,731502
+cgra_tile_mfix,bench_ops_per_cycle,10.597
+cgra_tile_mfix,bench_ops_per_cycle_chest,10.597
+cgra_tile_mfix,bench_ops_per_cycle_fir,11.098
+cgra_tile_mfix,bench_ops_per_cycle_sad,11
+cgra_tile_mfix,cell_area_um2,8528.6
+cgra_tile_mfix,core_area_um2,30728.3
+cgra_tile_mfix,die_area_um2,30751
+cgra_tile_mfix,excepted_endpoints,0
+cgra_tile_mfix,exceptions,2
+cgra_tile_mfix,hold_slack_ns,0.017354
+cgra_tile_mfix,period_ns,1.111
+cgra_tile_mfix,power_mw,116.863
+cgra_tile_mfix,setup_slack_ns,0.034655
+cgra_tile_mfix,synth_cells,55681
+cgra_tile_mfix,timed_endpoints,25426
+cgra_tile_mfix,wire_length_um,732696
