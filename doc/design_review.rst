@@ -383,6 +383,10 @@ function (release 1.2). Each case has its run or test.
      - high
      - Release 1.2 is that run: the metal-fix revision wires 30 spare gates and 2
        spare flops in M2 to M5 on the second revision's routed layout, with the
-       flops on the clock leaf of their neighbours and in scan chain 1.
-     - run 022
+       flops on the clock leaf of their neighbours and in scan chain 1. No cell
+       is added, moved or resized, 66 nets are routed again, and only M2 to M5 and
+       V1 to V4 change. Sign-off passes with the frozen base layers, the
+       equivalence of the routed netlist is proved, and the shift, the clock tree
+       and the worst new paths (+59.4 ps setup, +29.5 ps hold) are in the record.
+     - runs 022 and 023 (``make signoff-mfix`` with ``--record``: SIGNOFF PASS)
 
