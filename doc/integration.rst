@@ -323,6 +323,10 @@ IRQ_EN bit 1          reads 0, ignores writes          a lost START also sets IR
 ID                    0x4347_0002                      0x4347_0102
 ====================  ===============================  ===============================
 
+For test, scan chain 1 holds two more flops (359), between ``scan_in[1]`` and
+``scan_out[1]``; the other fifteen chains are unchanged, and the chain view in
+``views/cgra_tile_mfix/`` gives the order.
+
 A driver can read ID bits [15:8] to learn whether LOST is there. A driver written
 for the second revision runs unchanged on this one, since LOST and IRQ_EN bit 1
 reset to 0 and raise no interrupt unless IRQ_EN bit 1 is set.

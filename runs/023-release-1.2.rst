@@ -74,5 +74,20 @@ cells added / removed / moved   not applicable      150 / 211 / 0       0 / 0 / 
 nets rerouted                   not applicable      417                 66
 ==============================  ==================  ==================  ==================
 
-The second revision's figures are those of run 019 on the same layout; its record
-run is below.
+The second revision's figures are those of run 019 on the same layout.
+
+The second revision
+-------------------
+
+``make signoff-eco SIGNOFF_ECO_ARGS=--record SIGNOFF_CORES=12`` ran after the
+metal-fix revision's record and took 38 minutes with its own checks::
+
+    PASS  frozen       6 of 6 items passed, 839 s
+    PASS  rtl          7 of 7 items passed, 1528 s
+    PASS  drc          3 of 3 items passed, 1943 s
+    SIGNOFF PASS cgra_tile_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Its figures equal run 019's, so the recorded rows did not change, and every own
+check passed: the except list (211 cells), the layout rules, every spare of the
+base in place, the clock tree against the base's, the shift, the reset and every
+``bt_*`` budget at 578 ps.
