@@ -91,3 +91,23 @@ Its figures equal run 019's, so the recorded rows did not change, and every own
 check passed: the except list (211 cells), the layout rules, every spare of the
 base in place, the clock tree against the base's, the shift, the reset and every
 ``bt_*`` budget at 578 ps.
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release -j 12`` in the same clone, after the
+record runs, one at a time:
+
+======================  ============================================  ==========
+level                   verdict                                       time
+======================  ============================================  ==========
+``cgra_tile_mfix``      SIGNOFF PASS, 31 checks (record: 18 of 18)    31 min
+======================  ============================================  ==========
+
+::
+
+    PASS  frozen       14 of 14 items passed, 830 s
+    PASS  rtl          7 of 7 items passed, 1554 s
+    PASS  drc          3 of 3 items passed, 1831 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cgra_tile_mfix: 31 passed; not applicable: antenna, levels, faults
