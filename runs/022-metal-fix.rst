@@ -135,3 +135,34 @@ first; it took 53 minutes beside other work::
 Setup +34.655 ps at SS and hold +17.354 ps at FF are the second revision's own
 worst paths, which the change does not touch. The gate simulation runs the whole
 bench, with the LOST, IRQ_EN and ID checks, on the routed netlist.
+
+The changed windows in the deck's draws
+---------------------------------------
+
+The deck checks 68 of the die's 340 windows (a lattice of about 9.5 um), drawn by
+a seed and weighted by the wires in each window. ``scripts/changed_windows.py``
+takes the wires of the 66 rerouted nets in both layouts (4,247 wire statements)
+and finds 27 windows that hold one, all within 38 um of the west edge, between y
+9.6 and 143.2 um. A map of which windows each seed draws came from sign-off runs
+stopped once their window layouts were written (``scripts/drc_windows.py``),
+seeds 1 to 17 and 61 to 71 and the own draw (seed 0). Each chosen seed then ran
+the deck in full (``signoff run --only drc --seed N -j 2``, own ``--out``) on a
+copy of the revision's layout, its DEF byte-equal to this run's and to run 023's:
+
+==========  ==========================  ========  ========================
+draw        changed windows it checks   deck      stock-class markers
+==========  ==========================  ========  ========================
+own (0)     6                           pass      43,604
+seed 62     13                          pass      45,387
+seed 61     8                           pass      45,048
+seed 3      13                          pass      44,513
+seed 1      6                           pass      46,327
+seed 9      7                           pass      46,632
+==========  ==========================  ========  ========================
+
+Together they check 25 of the 27 windows; no marker falls outside the stock
+classes in any of them. The two left, x 9.5 to 18.9 um at y 47.8 to 57.3 and y
+76.4 to 86.0 um, hold new wires of the core reset's net ``net9361``, of the
+STATUS read term and of ``net5221`` (access performed, inverted). They lie beside
+the column of array row 1's first context macro, with few wires of their own, and
+none of the 39 mapped draws checks them, so they stay unchecked.
