@@ -153,11 +153,11 @@ copy of the revision's layout, its DEF byte-equal to this run's and to run 023's
 draw        changed windows it checks   deck      stock-class markers
 ==========  ==========================  ========  ========================
 own (0)     6                           pass      43,604
-seed 62     13                          pass      45,387
+seed 62     15                          pass      45,387
 seed 61     8                           pass      45,048
 seed 3      13                          pass      44,513
 seed 1      6                           pass      46,327
-seed 9      7                           pass      46,632
+seed 9      9                           pass      46,632
 ==========  ==========================  ========  ========================
 
 Together they check 25 of the 27 windows; no marker falls outside the stock
