@@ -145,7 +145,7 @@ takes the wires of the 66 rerouted nets in both layouts (4,247 wire statements)
 and finds 27 windows that hold one, all within 38 um of the west edge, between y
 9.6 and 143.2 um. A map of which windows each seed draws came from sign-off runs
 stopped once their window layouts were written (``scripts/drc_windows.py``),
-seeds 1 to 17 and 61 to 71 and the own draw (seed 0). Each chosen seed then ran
+seeds 1 to 21, 61 to 76 and 78 to 80 and the own draw (seed 0). Each chosen seed then ran
 the deck in full (``signoff run --only drc --seed N -j 2``, own ``--out``) on a
 copy of the revision's layout, its DEF byte-equal to this run's and to run 023's:
 
@@ -165,4 +165,4 @@ classes in any of them. The two left, x 9.5 to 18.9 um at y 47.8 to 57.3 and y
 76.4 to 86.0 um, hold new wires of the core reset's net ``net9361``, of the
 STATUS read term and of ``net5221`` (access performed, inverted). They lie beside
 the column of array row 1's first context macro, with few wires of their own, and
-none of the 39 mapped draws checks them, so they stay unchecked.
+none of the 41 mapped draws checks them, so they stay unchecked.
