@@ -102,7 +102,7 @@ record runs, one at a time:
 level                   verdict                                       time
 ======================  ============================================  ==========
 ``cgra_tile_mfix``      SIGNOFF PASS, 31 checks (record: 18 of 18)    31 min
-``cgra_tile``           SIGNOFF PASS, 30 checks (record: 18 of 18)    33 min
+``cgra_tile``           SIGNOFF PASS, 30 checks (record: 18 of 18)    32 min
 ======================  ============================================  ==========
 
 ::
