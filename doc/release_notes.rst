@@ -23,7 +23,7 @@ item                     base                        second revision            
 =======================  ==========================  ==========================  ==========================
 layout                   run 018's                   run 019's                   run 022, on run 019's
 sign-off of record       run 023, SIGNOFF PASS       run 023, SIGNOFF PASS       run 023, SIGNOFF PASS
-release run              run 023, SIGNOFF PASS       not yet run at 1.2          run 023, SIGNOFF PASS
+release run              run 023, SIGNOFF PASS       run 023, SIGNOFF PASS       run 023, SIGNOFF PASS
 setup / hold slack       +34.4 / +17.4 ps            +34.7 / +17.4 ps            +34.7 / +17.4 ps
 new logic, worst paths   not applicable              not applicable              +59.4 ps setup, +29.5 ps
                                                                                  hold (own extraction)
@@ -56,8 +56,6 @@ Known limits of this release:
 - The deck samples 68 of 340 windows a run. 27 windows hold a wire that the metal
   fix changed; run 022's record lists which draws checked which of them, and two
   of them are in none of the draws mapped so far.
-- The release run of the second revision at 1.2 is still to run; its layout
-  passed release 1.1's (run 020).
 
 Release 1.1
 -----------

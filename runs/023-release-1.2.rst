@@ -103,6 +103,7 @@ level                   verdict                                       time
 ======================  ============================================  ==========
 ``cgra_tile_mfix``      SIGNOFF PASS, 31 checks (record: 18 of 18)    31 min
 ``cgra_tile``           SIGNOFF PASS, 30 checks (record: 18 of 18)    32 min
+``cgra_tile_eco``       SIGNOFF PASS, 31 checks (record: 18 of 18)    27 min
 ======================  ============================================  ==========
 
 ::
@@ -112,3 +113,7 @@ level                   verdict                                       time
     PASS  drc          3 of 3 items passed, 1831 s
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS cgra_tile_mfix: 31 passed; not applicable: antenna, levels, faults
+
+All three release runs read SIGNOFF PASS, so release 1.2 is signed off at every
+level. Not checked by the deck: two of the 27 windows that hold a changed wire of
+the metal-fix revision (run 022's record).

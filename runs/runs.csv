@@ -22,3 +22,4 @@ date,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 2026-12-20,021-e1-overflow,8d631e9,grt,9.0,,,0.0215,,,release 1.1's changes ahead of global route taken back one at a time and in pairs on the base: none accounts for 2.15% against 1.35%; all three taken back give run 014's map exactly; over placement seeds 1 to 3 the 1.1 flow gives 2037 1961 615 entries and the 1.0 flow 1283 2155 1291
 2026-12-20,022-metal-fix,b538f24,signoff,34.7,0.0,17.4,0,0,18578,metal-fix revision on run 019's layout (development folder): 30 spare gates and 2 spare flops; 0 cells added removed resized or moved; 66 nets rerouted on M2 to M5; masks M2 V1 V2 M3 V3 M4 V4 M5 changed; sign-off 30 checks passed and record not yet written; new logic +59.4 ps setup +29.5 ps hold (own extraction); routed netlist EQUIVALENT (own check 57 s); 43604 stock-class DRC markers
 2026-12-21,023-release-1.2,a47dc4b,signoff,34.4,0.0,17.4,0,0,18580,clean clone: make signoff make signoff-mfix and make signoff-eco each SIGNOFF PASS with --record and every own check; routed DEFs of base and second revision byte-equal to runs 018 and 019 and the metal-fix revision's to run 022; metal-fix 30 checks 66 nets rerouted 0 cells changed 43604 stock-class DRC markers routed netlist EQUIVALENT (own check 69 s)
+2026-12-21,023-release-1.2-release,a47dc4b,signoff release,34.4,0.0,17.4,0,0,18580,signoff run --release in the clean clone after the records: SIGNOFF PASS for cgra_tile (30 checks) cgra_tile_mfix (31) and cgra_tile_eco (31) with every figure equal to the record
