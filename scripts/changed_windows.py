@@ -5,8 +5,7 @@ The changed wires are those of the nets that the fix routed again, in the layout
 before and after it. The deck cuts the die into a lattice of windows of about
 10 um. A map gives, for each seed, the windows that its draw checks (lines "seed
 N: x a to b, y c to d; ...", written from the window layouts of stopped sign-off
-runs by scripts/drc_windows.py); a window's extent there includes the shapes that
-cross its edges, so it is known by its centre.
+runs by scripts/drc_windows.py), and a window there is known by its centre.
 """
 
 import math
@@ -47,9 +46,11 @@ def wire_boxes(path, nets, scale=1000.0):
     return boxes
 
 
-def lattice(width, height, size):
+def lattice(left, bottom, right, top, size):
+    width, height = right - left, top - bottom
     columns, lines = math.ceil(width / size), math.ceil(height / size)
-    return [(width * column / columns, width * (column + 1) / columns, height * line / lines, height * (line + 1) / lines)
+    return [(left + width * column / columns, left + width * (column + 1) / columns,
+             bottom + height * line / lines, bottom + height * (line + 1) / lines)
             for column in range(columns) for line in range(lines)]
 
 
@@ -88,7 +89,8 @@ def main():
     parser.add_argument("nets", help="nets that the fix routed again, one a line")
     parser.add_argument("map", help="seeds and their windows")
     parser.add_argument("--drawn", nargs="*", type=int, default=[], help="seeds already run in full")
-    parser.add_argument("--die", nargs=2, type=float, default=(161.0, 191.0), help="die width and height, um")
+    parser.add_argument("--die", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the GDS's extent, from which the deck draws its lattice, um")
     parser.add_argument("--window", type=float, default=10.0, help="the deck's window size, um")
     args = parser.parse_args()
 
