@@ -80,20 +80,24 @@ byte-equal to this run's, its GDS equal but for time stamps), with its own
 =============  ======================================  ===========================
 draw           windows of the strip (y, um)            deck, stock-class markers
 =============  ======================================  ===========================
-run 019        37.6-48.3, 56.7-67.4, 66.2-77.0         pass, 43,600
-seed 2         8.9-19.7, 85.3-96.1                     pass, 46,337
-seed 3         28.1-38.8, 47.1-57.8                    pass, 44,422
-seed 16        18.5-29.2, 47.1-57.8, 56.7-67.4,        pass, 43,949
-               75.8-86.5
-seed 161       0.0-10.0, 18.5-29.2, 37.6-48.3          pass, 46,226
+run 019        38.2-47.7, 57.3-66.8, 66.8-76.4         pass, 43,600
+seed 2         9.5-19.1                                pass, 46,337
+seed 3         28.6-38.2, 47.7-57.3, 85.9-95.5         pass, 44,422
+seed 16        19.1-28.6, 47.7-57.3, 57.3-66.8,        pass, 43,949
+               76.4-85.9
+seed 161       0.0-9.5, 19.1-28.6, 38.2-47.7           pass, 46,226
 =============  ======================================  ===========================
 
 Run 019's own draw and seeds 2, 3, 16 and 161 ran to the end on the revision's
 layout and passed, with 0 markers outside the stock classes. Together they check all
-ten windows of the strip's column, rows 0 to 9, and their shapes cover 99.6% of the
-box x 152 to 161 um, y 0 to 94.5 um (``scripts/drc_windows.py`` on the five drc
-folders). Seed 16 was paused while the release runs used the machine and then
-resumed. Seed 161 ran with ``-j 12`` in 11 minutes.
+ten windows of the strip's column, rows 0 to 9. The table gives each window as its
+square of the lattice. It was first read from the extent of each window layout's
+cuts, which placed a few windows one square off (seed 2's window at 85.3 to 96.1 um
+is the square above the strip, and seed 3's window at 85.9 to 95.5 um went
+unlisted). The five drc folders were read again during release 1.2 by matching each
+window layout against the whole layout (``scripts/drc_windows.py``, run 022), and the
+strip is still covered whole. Seed 16 was paused while the release runs used the
+machine and then resumed. Seed 161 ran with ``-j 12`` in 11 minutes.
 
 The window of row 0 (y 0 to 10 um) is the strip's southern end. It holds the pins of
 ``bt_rd_rsp_data[0]`` to ``[5]`` and the ends of their wires, and its cells are
@@ -102,4 +106,5 @@ from its window layouts at the start of its run, and a run that added no window 
 the strip was stopped there. Of seeds 3 to 14 on a development build and 2, 3, 12 to
 103, 106, 131 to 181 and 183 on this layout (147 seeds), only seed 161 drew it. Over
 the 112 draws whose windows were all listed, a window with 150 or more logic cells
-came in 34% of them on average, and one with no logic cell in 2%.
+came in 34% of them on average, and one with no logic cell in 2%. These counts
+come from the first, extent-based reading of the stopped runs, which were not kept.
