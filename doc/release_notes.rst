@@ -53,9 +53,9 @@ What changed from 1.1:
 Known limits of this release:
 
 - The limits of release 1.1 below stand for all three levels.
-- The deck samples 68 of 340 windows a run. 27 windows hold a wire that the metal
-  fix changed; run 022's record lists which draws checked which of them, and two
-  of them are in none of the draws mapped so far.
+- The deck samples 68 of 340 windows a run. The 27 windows that hold a wire that
+  the metal fix changed are checked by the own draw and six seeded draws, listed
+  in run 022's record. A later metal fix needs its own draws.
 
 Release 1.1
 -----------

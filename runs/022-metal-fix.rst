@@ -139,14 +139,17 @@ bench, with the LOST, IRQ_EN and ID checks, on the routed netlist.
 The changed windows in the deck's draws
 ---------------------------------------
 
-The deck checks 68 of the die's 340 windows (a lattice of about 9.5 um), drawn by
-a seed and weighted by the wires in each window. ``scripts/changed_windows.py``
-takes the wires of the 66 rerouted nets in both layouts (4,247 wire statements)
-and finds 27 windows that hold one, all within 38 um of the west edge, between y
-9.6 and 143.2 um. A map of which windows each seed draws came from sign-off runs
-stopped once their window layouts were written (``scripts/drc_windows.py``),
-seeds 1 to 21, 61 to 76 and 78 to 80 and the own draw (seed 0). Each chosen seed then ran
-the deck in full (``signoff run --only drc --seed N -j 2``, own ``--out``) on a
+The deck checks 68 of the die's 340 windows (a lattice of about 9.5 um over the
+GDS's extent), drawn by a seed and weighted by the wires in each window.
+``scripts/changed_windows.py`` takes the wires of the 66 rerouted nets in both
+layouts (4,247 wire statements) and finds 27 windows that hold one, all within 38
+um of the west edge, between y 9.5 and 143.2 um. A per-layer XOR of the two GDS
+files gives the same 27 windows. A map of which windows each seed draws came from
+sign-off runs stopped once their window layouts were written, seeds 1 to 417, 419
+and 420, and the own draw (seed 0, read from run 023's drc folder).
+``scripts/drc_windows.py`` knows each window layout by the lattice square whose
+shapes in the whole layout have the same extent, layer by layer. Each chosen seed
+then ran the deck in full (``signoff run --only drc --seed N``, own ``--out``) on a
 copy of the revision's layout, its DEF byte-equal to this run's and to run 023's:
 
 ==========  ==========================  ========  ========================
@@ -157,12 +160,23 @@ seed 62     15                          pass      45,387
 seed 61     8                           pass      45,048
 seed 3      13                          pass      44,513
 seed 1      6                           pass      46,327
-seed 9      9                           pass      46,632
+seed 9      8                           pass      46,632
+seed 391    7                           pass      47,255
 ==========  ==========================  ========  ========================
 
-Together they check 25 of the 27 windows; no marker falls outside the stock
-classes in any of them. The two left, x 9.5 to 18.9 um at y 47.8 to 57.3 and y
-76.4 to 86.0 um, hold new wires of the core reset's net ``net9361``, of the
-STATUS read term and of ``net5221`` (access performed, inverted). They lie beside
-the column of array row 1's first context macro, with few wires of their own, and
-none of the 41 mapped draws checks them, so they stay unchecked.
+Together they check all 27 windows, and no marker falls outside the stock classes
+in any of them. The window at x 9.5 to 18.9 um, y 47.7 to 57.3 um took longest to
+draw: it lies over array row 1's first context macro and holds only new M4, V4 and
+M5 wires of the core reset's net ``net9361``, with few wires of its own. Of the 420
+mapped draws only seed 391 checks it. Its full run (``-j 12``, 12 minutes) holds the
+window among its window layouts and reads::
+
+    PASS  drc          3 of 3 items passed, 739 s
+            note: the deck ran on 68 of the die's 340 windows; --seed draws others
+            note: 47255 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The first map read each window from the extent of its cut shapes. Over a macro
+those lie on one side, and 16 of the 340 windows of five draws read as their
+neighbour. That reading listed two changed windows as unchecked, x 9.5 to 18.9 um
+at y 47.7 to 57.3 and 76.4 to 85.9 um. Read again by shape, seed 1 checks the
+second, and only the first needed another draw.
