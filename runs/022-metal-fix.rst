@@ -179,4 +179,7 @@ The first map read each window from the extent of its cut shapes. Over a macro
 those lie on one side, and 16 of the 340 windows of five draws read as their
 neighbour. That reading listed two changed windows as unchecked, x 9.5 to 18.9 um
 at y 47.7 to 57.3 and 76.4 to 85.9 um. Read again by shape, seed 1 checks the
-second, and only the first needed another draw.
+second, and only the first needed another draw. The new reading refuses a window
+layout with one V2 cut added 2 um beyond its edge ("matches 0 squares of the
+lattice, not one", exit 1), and ``changed_windows.py`` ends with ``FAIL  1 windows
+with changed wires are in no mapped draw`` on the map of the first six draws alone.
