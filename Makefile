@@ -53,7 +53,7 @@ floorplan: $(FLOORPLAN_OUT)
 
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_OUT) FORCE
 	@$(STAMP) $@ $(SYNTH_OUT) $(SDC_FUNC) flow/floorplan.tcl flow/read_views.tcl flow/read_constraints.tcl flow/macros.py flow/pins.py \
-	    $(PIN_ORDER) flow/pdn.tcl -- "$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(WEST_CHANNEL)" \
+	    $(PIN_ORDER) flow/pdn.tcl -- "$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(WEST_CHANNEL) $(TOP_ROW_PLAN)" \
 	    "$(KEEPOUT_SIZE) $(KEEPOUT_LAYERS) $(RDP_REGION_WIDTH) $(REGION_DENSITY) $(TAP_CELL) $(TAP_DISTANCE)"
 
 $(FLOORPLAN_OUT): $(BUILD)/floorplan/inputs.sha256
@@ -275,11 +275,12 @@ scan-record-bad:
 # Sign-off and every own check run, whatever fails first, and the target fails
 # if any of them did.
 SIGNOFF_CORES ?= 4
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_TOP).toml
 SIGNOFF_OUT   ?= build/signoff/$(DESIGN_TOP)
 SIGNOFF_ARGS  ?=
 signoff: $(GDS) views
 	status=0; \
-	signoff run signoff/$(DESIGN_TOP).toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
@@ -360,7 +361,7 @@ equiv-final-bad: $(FINAL_OUT)
 
 # sign-off's early checks of both modes on the placed layout
 early: $(PLACE_OUT)
-	signoff run signoff/cgra_tile.toml --early $(BUILD)/place/place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/place.def
 
 include flow/views.mk
 include flow/eco.mk
@@ -370,6 +371,8 @@ include flow/decap.mk
 include flow/spares.mk
 include flow/masks.mk
 include flow/mutants_lost.mk
+include flow/diff.mk
+include flow/grade.mk
 
 clean-flow:
 	rm -rf $(BUILD)

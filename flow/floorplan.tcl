@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 }
 close $macro_list
 exec python3 flow/macros.py $out/macros.tsv --core {*}$core_um --halo $::env(MACRO_HALO) \
-    --keepout $::env(KEEPOUT_SIZE) --west-channel $::env(WEST_CHANNEL) > $out/macros.tcl 2>@stderr
+    --keepout $::env(KEEPOUT_SIZE) --west-channel $::env(WEST_CHANNEL) --top-row $::env(TOP_ROW_PLAN) > $out/macros.tcl 2>@stderr
 source $out/macros.tcl
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 foreach inst [$block getInsts] {

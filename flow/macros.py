@@ -51,6 +51,7 @@ def main():
     parser.add_argument("--halo", type=float, required=True)
     parser.add_argument("--keepout", type=float, required=True)
     parser.add_argument("--west-channel", type=float, required=True)
+    parser.add_argument("--top-row", choices=["columns", "pairs"], default="columns")
     args = parser.parse_args()
 
     macros = read_macros(args.macro_list)
@@ -106,8 +107,18 @@ def main():
     imem_floor = north_y - height(imem[0]) - halo
     top_west = west + width(imem[0]) + width(imem[1]) + 4 * halo if y + height(top[0]) > imem_floor else west
     top_column = (x1 - top_west) / COLUMNS
-    for col in range(COLUMNS):
-        place(top[col], top_west + col * top_column, y, "MY")
+    if args.top_row == "columns":
+        for col in range(COLUMNS):
+            place(top[col], top_west + col * top_column, y, "MY")
+    else:
+        # In pairs, slots 0 and 1 have their macros at the west end of the tier and
+        # slots 2 and 3 at the east end, each facing the middle, so that the four
+        # slots and the central file share one channel between them.
+        step = width(top[0]) + 2 * halo
+        place(top[0], top_west, y, "MY")
+        place(top[1], top_west + step, y, "MY")
+        place(top[2], x1 - halo - 2 * step + 2 * halo, y, "R0")
+        place(top[3], x1 - halo - step + 2 * halo, y, "R0")
     if y + height(top[0]) + halo > bank_floor:
         sys.exit(f"macros.py: the top-row tier is {bank_floor - y:.2f} um high, too low for its context macros")
 

@@ -61,3 +61,21 @@ loop-paths-bad:
 	rm -rf $(LOOP_DIR)_bad && cp -r $(LOOP_DIR) $(LOOP_DIR)_bad && rm $(LOOP_DIR)_bad/w_3_3.json
 	! python3 scripts/loop_paths.py $(LOOP_DIR)_bad --title bad > $(LOOP_DIR)_bad.log 2>&1
 	grep -q "w_3_3.json is missing" $(LOOP_DIR)_bad.log
+
+# worst path of each path family at the slow corner, with the threshold flavours
+# of its cells, on the stage that LOOP_STAGE names
+FAMILY_DIR = $(PICTURE_DIR)/family_$(LOOP_STAGE)
+.PHONY: family-paths family-paths-bad
+family-paths:
+	@$(call need_files,$(LOOP_DB) $(LOOP_SPEF))
+	mkdir -p $(FAMILY_DIR)
+	FAMILY_DB=$(LOOP_DB) FAMILY_SPEF=$(LOOP_SPEF) FAMILY_DIR=$(FAMILY_DIR) $(PNR_RUN) scripts/family_paths.tcl \
+	    > $(FAMILY_DIR)/log.txt 2>&1 || { tail -n 3 $(FAMILY_DIR)/log.txt; exit 1; }
+	python3 scripts/family_paths.py $(FAMILY_DIR) --title "Path families of $(LOOP_DB)" | tee $(FAMILY_DIR)/family_paths.txt
+
+# A path whose cells have no flavour on record must fail the table.
+family-paths-bad:
+	@$(call need_files,$(FAMILY_DIR)/masters.tsv)
+	rm -rf $(FAMILY_DIR)_bad && cp -r $(FAMILY_DIR) $(FAMILY_DIR)_bad && : > $(FAMILY_DIR)_bad/masters.tsv
+	! python3 scripts/family_paths.py $(FAMILY_DIR)_bad --title bad > $(FAMILY_DIR)_bad.log 2>&1
+	grep -q "no master for" $(FAMILY_DIR)_bad.log

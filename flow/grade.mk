@@ -1,0 +1,51 @@
+# The 1 GHz grade, cgra_tile_1ghz, included by the Makefile
+#
+# The grade runs the base's whole flow from its own design file, constraints and
+# build folder, with the second revision's pins and the top-row context macros in
+# pairs. Any stage or check of the Makefile runs on it as grade-TARGET, for
+# example make grade-grt or make grade-check-scan.
+
+ifndef GRADE_MK_READ
+GRADE_MK_READ := 1
+
+GRADE_BUILD   ?= build/cgra_tile_1ghz
+GRADE_DESIGN  := design_1ghz.json
+GRADE_SEED    ?= 1
+GRADE_FILES   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_DESIGN))
+GRADE_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in json.load(open(sys.argv[1]))["defines"].items()))' $(GRADE_DESIGN))
+GRADE_VARS     = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) RTL_FILES="$(GRADE_FILES)" RTL_DEFINES="$(GRADE_DEFINES)" \
+                 SDC_FUNC=constraints/func_1ghz.sdc PIN_ORDER=flow/pins_eco.csv TOP_ROW_PLAN=pairs PLACE_SEED=$(GRADE_SEED) \
+                 SIGNOFF_CONFIG=signoff/cgra_tile_1ghz.toml SIGNOFF_OUT=build/signoff/cgra_tile_1ghz
+
+.PHONY: grade signoff-1ghz gpl-check-1ghz early-1ghz views-1ghz views-1ghz-commit
+grade: grade-gds
+
+grade-%: FORCE
+	$(MAKE) --no-print-directory -f Makefile $* $(GRADE_VARS)
+
+signoff-1ghz: grade-signoff
+gpl-check-1ghz: grade-gpl-check
+early-1ghz: grade-early
+views-1ghz: grade-views
+views-1ghz-commit: grade-views-commit
+
+# release 1.2 kept
+# The released levels must synthesize and route to the files of run 023. CI
+# checks the two netlists, and a clean build of all three levels the DEFs too.
+RELEASED_SUMS := runs/release-1.2.sha256
+.PHONY: check-released-synth check-released check-released-bad
+
+check-released-synth: $(SYNTH_OUT) $(MFIX_SYNTH)
+	grep -v '^#' $(RELEASED_SUMS) | grep '/synth/' | sha256sum --strict -c -
+
+check-released: $(SYNTH_OUT) $(MFIX_SYNTH) $(FINAL_OUT) $(ECO_FINAL) $(MFIX_FINAL)
+	grep -v '^#' $(RELEASED_SUMS) | sha256sum --strict -c -
+
+# A list in which the base's netlist has another sum must be refused.
+check-released-bad: $(SYNTH_OUT)
+	@mkdir -p $(CHECK_DIR)
+	grep '^[0-9a-f]* *build/cgra_tile/synth/' $(RELEASED_SUMS) | sed 's/^./0/;s/^00/11/' > $(CHECK_DIR)/released_bad.sha256
+	! sha256sum --strict -c $(CHECK_DIR)/released_bad.sha256 > $(CHECK_DIR)/released_bad.txt 2>&1
+	grep -q "FAILED" $(CHECK_DIR)/released_bad.txt
+
+endif
