@@ -657,6 +657,136 @@ flops and every other chain stays as it was. Only the nets that gain or lose a p
 are routed again, on M2 to M5, and every other wire, every cell and every layer
 from V5 up stay as they are.
 
+The 1 GHz grade
+---------------
+
+The fourth level, ``cgra_tile_1ghz``, is the tile for the SoC's faster bin. It takes
+the same slot and shows software the same tile, so everything the SoC sees is fixed
+and only the inside changes:
+
+==============================  ===================================================
+item                            value
+==============================  ===================================================
+core clock                      1.0 ns; ``clk_axi`` 2.0 ns, divided in the tile
+scan shift                      10 ns
+uncertainty, derate             33 ps setup, 8 ps hold; 5% OCV, 10% on the SRAMs
+block-transfer ports            520 ps (52% of the period)
+AXI4-Lite ports                 1,000 ps on ``clk_axi``
+``done``, ``irq``               390 ps
+other functional ports          400 ps (40%)
+outline, keep-out               161 x 191 um, 24 x 24 um at the north-east corner
+pins and pin order              the second revision's (read channel on the south
+                                half of the east edge)
+function                        the metal-fix revision's (``METAL_REV`` = 1,
+                                ID 0x4347_0102), cycle for cycle at every port
+ALU loop, load-to-use           one cycle, 5 cycles at most
+clock tree                      skew 80 ps, insertion 350 ps (``clk``) and
+                                420 ps (``clk_axi``)
+SLVT share                      28% of cells at most
+IR drop                         3% per rail at SS, 2.78 mW per context macro and
+                                5.56 mW per other macro
+throughput floor                9.6 operations per cycle
+==============================  ===================================================
+
+The RTL holds the grade behind the top-level parameter ``SPEED_GRADE``, which the
+define ``CGRA_SPEED_GRADE`` of the level's design file sets (``design_1ghz.json``
+gives 1, together with ``CGRA_METAL_REV`` = 1). The other design files give
+neither, so the three released levels synthesize to the netlists they were laid
+out with. The grade's flow settings (constraints, pin order, macro plan, build
+folder) are read only by ``flow/grade.mk``.
+
+Budget at 1.0 ns
+~~~~~~~~~~~~~~~~
+
+The period is 111 ps shorter, so a path family that closed with less than 111 ps
+at 900 MHz fails unless something changes. The worst path of each family on the
+base's routed layout (release 1.2, SS, ``make family-paths``) gives the budget:
+
+================================  ==========  ==========  ======================  ==========
+family                            at 1.111    at 1.0      stages, LVT / RVT /     lever
+                                  ns (ps)     ns (ps)     SLVT
+================================  ==========  ==========  ======================  ==========
+top-row context read to operand   +21.5       -89.5       3 / 1 / 10              early read
+array-row context read to unit    +41.7       -69.3       7 / 1 / 10              early read
+ALU loop, opa to opb              +45.6       -65.4       9 / 0 / 11              floorplan,
+                                                                                  SLVT
+multiply, E                       +22.5       -88.5       11 / 4 / 7              Booth
+multiply, E2 (through bypass)     +52.2       -58.8       12 / 0 / 20             Booth
+================================  ==========  ==========  ======================  ==========
+
+The block-transfer ports keep 480 ps inside the tile at 520 ps, against 533 ps at
+578 ps and 1.111 ns, so the second revision's worst port path (``bt_rd_rsp_ready``,
++47.8 ps) comes to about -5 ps and needs a few SLVT cells, as the second revision
+did. AXI4-Lite keeps 1,000 ps of a 2,000 ps period inside the tile.
+
+The levers, in the order of what they buy:
+
+1. *Early context read.* Every context macro is read one cycle earlier and its word
+   held in a register, so the unit sees a register's clock-to-output (about 45 ps)
+   and a forwarding select (about 25 ps) where it saw the SRAM's derated 240 ps.
+   That is about 170 ps on both context families: +80 ps for the top row and
+   +100 ps for the array rows at 1.0 ns. The SRAM's read now ends in a register,
+   about 300 ps of 1,000. It costs 384 flops (12 macros of 32 bits) and two address
+   registers a macro.
+2. *Floorplan.* The top-row context macros stand in pairs at the ends of their
+   tier and the four slots share the channel between them, with the central file
+   where placement puts it. At 900 MHz this gained 59 ps on the loop at global
+   route and lost on the context read, which the early read removes.
+3. *Loop.* Eleven of the loop's twenty stages are SLVT already, so the nine LVT
+   stages give about 70 ps at most, and are spent first on the loop, the
+   multiplier and the port paths. The loop starts and ends in one register group, so
+   useful skew cannot help it.
+4. *Multiplier.* A radix-4 Booth multiplier compresses its eight partial products
+   in carry-save form in E and registers sum and carry, so E has no carry-propagate
+   add (about 250 ps less, for about 80 ps of Booth selection). E2 adds sum and
+   carry in the same cycle as today, so the latency stays two cycles.
+
+Early context read
+~~~~~~~~~~~~~~~~~~
+
+In the released design the sequencer gives the top-row macros the step address in
+each cycle that is not stalled, and every array row's macros the address that the
+top row was given one cycle before. In a stall every macro is given the address it was
+given in the cycle before, so it reads the same entry again and the word on its
+output survives the stall. A block-transfer access to an instruction or context
+macro takes that macro's port in its cycle and the read of that cycle is lost, and
+the sequencer stalls the next cycle whenever the tile is busy, VLIW mode included,
+so the lost read is made again.
+
+In the grade each macro is given, in cycle t, the address that the released design
+gives it in t + 1, and reads in every cycle, stalled or not. For the top row that is
+the next value of the step register (the start address while ``ARR`` is in E), and
+for every array row it is the top row's released address. Each macro's word
+register loads the macro's output at the end of every cycle that is not stalled and
+holds in a stall. A step therefore uses the word it uses in the released design,
+from a register instead of the macro. The first read of a run falls in the cycle in
+which ``ARR`` is in E, and a block-transfer access in that cycle is followed by a
+stall as in any other cycle of a program.
+
+A block-transfer write takes the macro's port as before, and the stall that follows
+is unchanged. Only a word that was read before the write, but in the released design
+would be read after it, needs care. Each macro's wrapper keeps the address it was
+given in the last cycle (the read in flight) and the address of the word in its
+register, and a write of data d to entry e of this macro in cycle t does this:
+
+=========================  ===========================================================
+cycle t                    the word register at the end of t
+=========================  ===========================================================
+not stalled                loads d if e is the read in flight, else the macro's output
+stalled                    loads d if e is the held word's entry, else holds
+=========================  ===========================================================
+
+The first row also covers a one-step loop, in which the held word and the read in
+flight are the same entry: the held word is used in t and the next step gets d, as in
+the released design. In the released timeline without the write's own stall, a write
+in T(k) - 1 hits the read in flight of step k, and a write in T(k) - 2 takes the port
+from step k's read, so that read is made again after the write. A block-transfer
+write is one 64-bit beat to a pair of units, each macro taking its 32-bit half whole
+(there are no strobes), so each wrapper forwards its own half. Block-transfer reads
+of the context memories see the macro's output as before. A differential simulation
+of the grade against the released function checks these cases port by port
+(verification notes).
+
 Loop set and throughput
 -----------------------
 

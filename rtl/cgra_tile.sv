@@ -5,9 +5,15 @@
 `define CGRA_METAL_REV 0
 `endif
 
+// Speed grade, from the level's design file: 0 for 900 MHz, 1 for the 1 GHz grade
+`ifndef CGRA_SPEED_GRADE
+`define CGRA_SPEED_GRADE 0
+`endif
+
 module cgra_tile #(
   parameter int ARRAY_ROWS = 2,
-  parameter int METAL_REV = `CGRA_METAL_REV
+  parameter int METAL_REV = `CGRA_METAL_REV,
+  parameter int SPEED_GRADE = `CGRA_SPEED_GRADE
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -192,8 +198,13 @@ module cgra_tile #(
   logic                    stall;
   logic                    top_ctx_en;
   logic [7:0]              top_ctx_addr;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // each grade reads the context macros through one of these pairs
+  logic                    early_ctx_en;
+  logic [7:0]              early_ctx_addr;
   logic [ARRAY_ROWS-1:0]   row_ctx_en;
   logic [8*ARRAY_ROWS-1:0] row_ctx_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [ARRAY_ROWS-1:0]   row_exec;
   logic [4*ARRAY_ROWS-1:0] array_op;
   logic [255:0]            rdata;
@@ -204,40 +215,43 @@ module cgra_tile #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   seq #(
-    .ARRAY_ROWS (ARRAY_ROWS)
+    .ARRAY_ROWS (ARRAY_ROWS),
+    .EARLY_CTX  (SPEED_GRADE != 0)
   ) u_seq (
-    .clk          (clk),
-    .rst          (core_rst),
-    .start        (start),
-    .entry        (entry),
-    .busy         (busy),
-    .array_mode   (array_mode),
-    .halted       (halted),
-    .cycles       (cycles),
-    .ops          (ops),
-    .stalls       (stalls),
-    .pc           (pc),
-    .fetch_en     (fetch_en),
-    .fetch_addr   (fetch_addr),
-    .bundle       (fetch_bundle),
-    .bt_mem_req   (bt_mem_req),
-    .d_valid      (d_valid),
-    .d_array      (d_array),
-    .d_bundle     (d_bundle),
-    .hold         (hold),
-    .d_collide    (d_collide),
-    .branch_ra    (rdata[31:0]),
-    .arr_ra       (operand_a[0]),
-    .arr_count    (operand_b[0][15:0]),
-    .e_active     (e_active),
-    .conflict     (conflict),
-    .stall        (stall),
-    .top_ctx_en   (top_ctx_en),
-    .top_ctx_addr (top_ctx_addr),
-    .row_ctx_en   (row_ctx_en),
-    .row_ctx_addr (row_ctx_addr),
-    .row_exec     (row_exec),
-    .array_op     (array_op)
+    .clk            (clk),
+    .rst            (core_rst),
+    .start          (start),
+    .entry          (entry),
+    .busy           (busy),
+    .array_mode     (array_mode),
+    .halted         (halted),
+    .cycles         (cycles),
+    .ops            (ops),
+    .stalls         (stalls),
+    .pc             (pc),
+    .fetch_en       (fetch_en),
+    .fetch_addr     (fetch_addr),
+    .bundle         (fetch_bundle),
+    .bt_mem_req     (bt_mem_req),
+    .d_valid        (d_valid),
+    .d_array        (d_array),
+    .d_bundle       (d_bundle),
+    .hold           (hold),
+    .d_collide      (d_collide),
+    .branch_ra      (rdata[31:0]),
+    .arr_ra         (operand_a[0]),
+    .arr_count      (operand_b[0][15:0]),
+    .e_active       (e_active),
+    .conflict       (conflict),
+    .stall          (stall),
+    .top_ctx_en     (top_ctx_en),
+    .top_ctx_addr   (top_ctx_addr),
+    .early_ctx_en   (early_ctx_en),
+    .early_ctx_addr (early_ctx_addr),
+    .row_ctx_en     (row_ctx_en),
+    .row_ctx_addr   (row_ctx_addr),
+    .row_exec       (row_exec),
+    .array_op       (array_op)
   );
 
   // Instruction memory
@@ -259,9 +273,30 @@ module cgra_tile #(
   // Unit u = 4 * row + column. Block transfers address the units in pairs 2p and
   // 2p + 1.
   logic [31:0] ctx_rdata [UNITS];
+  logic [31:0] ctx_word [UNITS];
   logic [UNITS-1:0] ctx_bt_req;
   logic        bt_rd_ctx;
   logic [2:0]  bt_rd_pair;
+
+  // Read addresses
+  // In the 1 GHz grade every macro reads a cycle early: the top row's the next step
+  // and the array rows' the step that the top row's macros read at 900 MHz.
+  logic                    top_read_en;
+  logic [7:0]              top_read_addr;
+  logic [ARRAY_ROWS-1:0]   row_read_en;
+  logic [8*ARRAY_ROWS-1:0] row_read_addr;
+
+  if (SPEED_GRADE != 0) begin : g_early_read
+    assign top_read_en   = early_ctx_en;
+    assign top_read_addr = early_ctx_addr;
+    assign row_read_en   = {ARRAY_ROWS{top_ctx_en}};
+    assign row_read_addr = {ARRAY_ROWS{top_ctx_addr}};
+  end else begin : g_read
+    assign top_read_en   = top_ctx_en;
+    assign top_read_addr = top_ctx_addr;
+    assign row_read_en   = row_ctx_en;
+    assign row_read_addr = row_ctx_addr;
+  end
 
   for (genvar u = 0; u < UNITS; u++) begin : g_ctx_bt
     assign ctx_bt_req[u] = bt_mem_req && bt_mem_sel && bt_mem_addr[10:8] == 3'(u / 2);
@@ -378,7 +413,7 @@ module cgra_tile #(
       .d_valid     (d_valid),
       .d_array     (d_array),
       .bundle_word (d_bundle[32*c +: 32]),
-      .ctx_word    (ctx_rdata[c]),
+      .ctx_word    (ctx_word[c]),
       .d_collide   (d_collide[c]),
       .raddr_a     (raddr[10*c +: 5]),
       .raddr_b     (raddr[10*c + 5 +: 5]),
@@ -401,15 +436,19 @@ module cgra_tile #(
       .w_data      (w_data[32*c +: 32])
     );
 
-    ctx_mem u_ctx (
+    ctx_mem #(
+      .EARLY_CTX (SPEED_GRADE != 0)
+    ) u_ctx (
       .clk      (clk),
-      .rd_en    (top_ctx_en),
-      .rd_addr  (top_ctx_addr),
+      .stall    (stall),
+      .rd_en    (top_read_en),
+      .rd_addr  (top_read_addr),
       .bt_req   (ctx_bt_req[c]),
       .bt_we    (bt_mem_we),
       .bt_addr  (bt_mem_addr[7:0]),
       .bt_wdata (bt_mem_wdata[32*(c%2) +: 32]),
-      .rdata    (ctx_rdata[c])
+      .rdata    (ctx_rdata[c]),
+      .word     (ctx_word[c])
     );
   end
 
@@ -426,7 +465,7 @@ module cgra_tile #(
         .rst     (core_rst),
         .scan_en (scan_en),
         .exec    (row_exec[r-1]),
-        .ctx     (ctx_rdata[U]),
+        .ctx     (ctx_word[U]),
         .left    (row_out[r][32*((c+3)%4) +: 32]),
         .right   (row_out[r][32*((c+1)%4) +: 32]),
         .above   (row_out[r-1]),
@@ -434,15 +473,19 @@ module cgra_tile #(
         .op      (array_op[4*(r-1) + c])
       );
 
-      ctx_mem u_ctx (
+      ctx_mem #(
+        .EARLY_CTX (SPEED_GRADE != 0)
+      ) u_ctx (
         .clk      (clk),
-        .rd_en    (row_ctx_en[r-1]),
-        .rd_addr  (row_ctx_addr[8*(r-1) +: 8]),
+        .stall    (stall),
+        .rd_en    (row_read_en[r-1]),
+        .rd_addr  (row_read_addr[8*(r-1) +: 8]),
         .bt_req   (ctx_bt_req[U]),
         .bt_we    (bt_mem_we),
         .bt_addr  (bt_mem_addr[7:0]),
         .bt_wdata (bt_mem_wdata[32*(c%2) +: 32]),
-        .rdata    (ctx_rdata[U])
+        .rdata    (ctx_rdata[U]),
+        .word     (ctx_word[U])
       );
     end
   end

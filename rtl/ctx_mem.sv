@@ -1,14 +1,26 @@
 // Context memory of one unit
+//
+// In the 1 GHz grade (EARLY_CTX) the macro is read a cycle early and the unit takes
+// its word from a register, which loads in every cycle that is not stalled and holds
+// in a stall. Block-transfer writes that the 900 MHz read would still have seen are
+// copied into the register, and block-transfer reads return the macro's output.
 
-module ctx_mem (
+module ctx_mem #(
+  parameter bit EARLY_CTX = 1'b0
+) (
   input  logic        clk,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // read by the word register of the 1 GHz grade alone
+  input  logic        stall,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
   input  logic        bt_req,
   input  logic        bt_we,
   input  logic [7:0]  bt_addr,
   input  logic [31:0] bt_wdata,
-  output logic [31:0] rdata
+  output logic [31:0] rdata,
+  output logic [31:0] word
 );
 
   logic [7:0] addr;
@@ -28,5 +40,32 @@ module ctx_mem (
     .clk     (clk),
     .ce_in   (enable)
   );
+
+  // Word register
+  if (EARLY_CTX) begin : g_early
+    logic [7:0]  read_addr;
+    logic [7:0]  word_addr;
+    logic        hit;
+    logic [31:0] q;
+
+    // A write replaces the word now on the macro's output, or in a stall the held
+    // word, since the 900 MHz read of either comes after the write. Outside a stall
+    // the held word was read before the write and is left alone.
+    assign hit = write && bt_addr == (stall ? word_addr : read_addr);
+
+    always_ff @(posedge clk) begin
+      read_addr <= rd_addr;
+      if (!stall)
+        word_addr <= read_addr;
+      if (hit)
+        q <= bt_wdata;
+      else if (!stall)
+        q <= rdata;
+    end
+
+    assign word = q;
+  end else begin : g_direct
+    assign word = rdata;
+  end
 
 endmodule

@@ -5,9 +5,15 @@
 // later, to each array row's, and fetch resumes after the last step. The stall is
 // formed here and freezes every stage, while the memories read their last address
 // again so that the word on their output comes back when the stall ends.
+//
+// In the 1 GHz grade (EARLY_CTX) every context macro is read a cycle earlier and its
+// word is held in a register in ctx_mem. The top row's macros then take the next
+// value of the step address, and the array rows' macros take top_ctx_addr. Steps,
+// stalls and every output keep the timing of the 900 MHz design.
 
 module seq #(
-  parameter int ARRAY_ROWS = 2
+  parameter int ARRAY_ROWS = 2,
+  parameter bit EARLY_CTX = 1'b0
 ) (
   input  logic                    clk,
   input  logic                    rst,
@@ -47,6 +53,8 @@ module seq #(
   // context memories and array rows
   output logic                    top_ctx_en,
   output logic [7:0]              top_ctx_addr,
+  output logic                    early_ctx_en,
+  output logic [7:0]              early_ctx_addr,
   output logic [ARRAY_ROWS-1:0]   row_ctx_en,
   output logic [8*ARRAY_ROWS-1:0] row_ctx_addr,
   output logic [ARRAY_ROWS-1:0]   row_exec,
@@ -304,6 +312,36 @@ module seq #(
     always_ff @(posedge clk) begin
       addr_q <= row_ctx_addr[8*r +: 8];
     end
+  end
+
+  // Early context read
+  // The top row's macros read the step that the step registers load at the end of
+  // this cycle, which in a stall is the step they hold.
+  if (EARLY_CTX) begin : g_early
+    always_comb begin
+      if (rst)
+        early_ctx_en = 1'b0;
+      else if (do_arr)
+        early_ctx_en = step_valid;
+      else if (e_arr && !stall)
+        early_ctx_en = 1'b1;
+      else if (step_valid && !stall && last_step)
+        early_ctx_en = 1'b0;
+      else
+        early_ctx_en = step_valid;
+    end
+
+    always_comb begin
+      if (e_arr && !stall)
+        early_ctx_addr = arr_ra[7:0];
+      else if (step_valid && !stall)
+        early_ctx_addr = loop_back ? lstart : step_addr + 8'd1;
+      else
+        early_ctx_addr = step_addr;
+    end
+  end else begin : g_late
+    assign early_ctx_en   = 1'b0;
+    assign early_ctx_addr = 8'd0;
   end
 
   // Top row D stage
