@@ -1,7 +1,8 @@
-"""Judges an eqcheck report.json: a proof, a counterexample (--refuted) or no proof (--unproved)."""
+"""Judges an eqcheck report.json: a proof, a counterexample, no proof, or the registers that differ (--changed)."""
 
 import argparse
 import json
+import re
 import sys
 
 parser = argparse.ArgumentParser()
@@ -9,7 +10,11 @@ parser.add_argument("report")
 modes = parser.add_mutually_exclusive_group()
 modes.add_argument("--refuted", action="store_true")
 modes.add_argument("--unproved", action="store_true")
+modes.add_argument("--changed", metavar="LIST", help="where the registers that differ go")
+parser.add_argument("--pairs", help="the register list of tools/equiv_pairs.py, with --changed")
 args = parser.parse_args()
+if args.changed and not args.pairs:
+    parser.error("--changed needs --pairs")
 
 try:
     with open(args.report) as handle:
@@ -20,6 +25,46 @@ try:
     designs = report["designs"]
 except (OSError, ValueError, KeyError) as error:
     sys.exit(f"equiv_report: {args.report}: {error!r}")
+
+# registers that differ, from a job of paired registers
+# The job ends with exit 0 where every point agrees, and otherwise with exit 2 and
+# the points that differ. A point that it left undecided, a list cut short or any
+# other end fails, so that no register counts as equal without a proof.
+if args.changed:
+    pairs = {}
+    for line in open(args.pairs):
+        point, register, side = line.rstrip("\n").split("\t")
+        pairs[point] = (register, side)
+    reasons = report.get("reasons", [])
+    if code == 0 and verdict == "EQUIVALENT":
+        differing = []
+    elif code == 2 and verdict == "INCONCLUSIVE" and len(reasons) == 1 and reasons[0].get("code") == "points-left":
+        left = reasons[0]
+        counts = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided", left.get("detail", ""))
+        differing = [item[len("differs "):] for item in left["objects"] if item.startswith("differs ")]
+        if not counts or int(counts.group(2)) != 0:
+            sys.exit(f"equivalence left points undecided: {left.get('detail')}")
+        if not (int(counts.group(1)) == left["objects_count"] == len(left["objects"]) == len(differing)):
+            sys.exit(f"the list of points that differ is not whole: {left.get('detail')}")
+    else:
+        why = f"verdict {verdict} (exit {code})" + (f", {report['why']}" if report.get("why") else "")
+        sys.exit(f"equivalence gave no list of the points that differ: {why}")
+    changed = {register: "new register" for register, side in pairs.values() if side == "new"}
+    changed |= {register: "removed register" for register, side in pairs.values() if side == "removed"}
+    for point in differing:
+        register, side = pairs.get(point.removesuffix(":data"), (point, None))
+        if point.endswith(":data") and side:
+            changed.setdefault(register, "next state differs")
+        else:
+            changed[point] = "compare point differs"
+    with open(args.changed, "w") as handle:
+        handle.write("".join(f"{register}\t{how}\n" for register, how in sorted(changed.items())))
+    sides = [side for _, side in pairs.values()]
+    print(f"equivalence: {len(differing)} compare points differ and none is undecided, with {sides.count('both')} "
+          f"registers paired by name and {sides.count('new')} new, {report['resources']['wall_s']:.0f} s")
+    for register, how in sorted(changed.items()):
+        print(f"  {register}: {how}")
+    sys.exit(0)
 
 # a complete proof
 # Exit 0 alone is not taken on trust: every point must have been compared, and

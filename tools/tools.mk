@@ -83,6 +83,36 @@ endef
 comma := ,
 equiv_run = $(EQUIV) --config $(1)
 
+# registers that differ between a layout netlist and the RTL
+# The job pairs the registers by name and sweeps their compare points once, so
+# that its report lists every point that differs. The reference and netlist of
+# equiv_final_inputs are first renamed and given stand-ins for new registers
+# (tools/equiv_pairs.py); its second argument is the folder of the netlist's
+# synthesis stages. Paired registers refuse golden_x: dont_care, so an x of the
+# reference would make its points differ rather than pass.
+define equiv_points_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/netlist.v', 'in/ref.v.boxes']
+verilog_design1_top: '$(DESIGN_TOP)'
+verilog_design2_top: '$(DESIGN_TOP)'
+liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(SYNTH_LIBS) $(MACRO_LIBS)))]
+registers: paired
+search: points
+coarse_cells: true
+clock: [clk]
+constants: {scan_en: 0}
+control_rule: off
+threads: $(EQUIV_THREADS)
+budget_wall_s: $(EQUIV_WALL)
+report_json: report.json
+log_file: equiv.log
+endef
+export equiv_points_job
+equiv_pairs   = python3 tools/equiv_pairs.py $(1)/in/ref.v $(1)/in/netlist.v --clock clk --ladder $(2)/ladder.txt \
+                --list $(1)/pairs.tsv
+equiv_changed = python3 tools/equiv_report.py --changed $(2) --pairs $(dir $(1))pairs.tsv $(1)
+
 # verdict of a run from its report
 # A pass needs every compare point proved. A bad input must be refuted with a
 # counterexample, or, where it lies too deep for that, at least left unproved,
