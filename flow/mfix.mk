@@ -20,13 +20,15 @@ MFIX_DB        := $(MFIX_BUILD)/mfix_final/$(DESIGN_TOP).odb
 MFIX_V         := $(MFIX_BUILD)/mfix_final/$(DESIGN_TOP).v
 MFIX_SPEF      := $(MFIX_BUILD)/mfix_final/$(DESIGN_TOP).spef
 MFIX_CHECKS    := $(MFIX_BUILD)/mfix_checks
+MFIX_CHANGED   := $(MFIX_BUILD)/mfix_changed
+MFIX_CHANGED_LIST := $(MFIX_CHANGED)/changed.txt
 MFIX_LIBS      := $(filter-out %DFFHQN%,$(SYNTH_LIBS)) $(MACRO_LIBS)
 MFIX_ENV       := SDC_FUNC=$(SDC_FUNC_ECO) MFIX_EDITS=$(MFIX_PLAN)/edits.tcl MFIX_TOUCHED=$(MFIX_PLAN)/touched.txt \
                   MFIX_TOP_LAYER=$(MFIX_TOP_LAYER)
 
 $(MFIX_ROUTE) $(MFIX_FINAL) check-mfix-clock-tree: override PNR_THREADS := $(MFIX_THREADS)
 
-.PHONY: scan-record-mfix scan-record-mfix-bad mfix-paths equiv-mfix-run picture-mfix mfix-except check-mfix-except mfix mfix-synth mfix-plan signoff-mfix mfix-checks views-mfix views-mfix-commit check-mfix-layout \
+.PHONY: mfix-changed mfix-changed-run mfix-changed-bad scan-record-mfix scan-record-mfix-bad mfix-paths equiv-mfix-run picture-mfix mfix-except check-mfix-except mfix mfix-synth mfix-plan signoff-mfix mfix-checks views-mfix views-mfix-commit check-mfix-layout \
         check-mfix-clock-tree check-mfix-scan check-mfix-reset check-mfix-spares check-mfix-masks equiv-mfix
 mfix: $(MFIX_GDS)
 mfix-synth: $(MFIX_SYNTH)
@@ -38,16 +40,53 @@ $(MFIX_SYNTH): FORCE
 	$(MAKE) --no-print-directory -f Makefile synth BUILD=$(MFIX_BUILD) DESIGN_JSON=$(MFIX_DESIGN) RTL_DEFINES="$(MFIX_DEFINES)"
 endif
 
+# registers that the change gives a new next state
+# Equivalence of the second revision's routed netlist with the changed RTL, with
+# the registers paired by name, lists every register whose compare point differs
+# and every new one. A point left undecided fails the target. The job is built as
+# for equiv-final, in a make of the level's design file.
+MFIX_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(MFIX_DESIGN))
+mfix-changed: $(MFIX_CHANGED_LIST)
+
+$(MFIX_CHANGED)/inputs.sha256: $(ECO_FINAL) FORCE
+	@mkdir -p $(MFIX_CHANGED)
+	@$(STAMP) $@ $(ECO_V) $(ECO_BASE)/synth/$(DESIGN_TOP).v $(MFIX_RTL_FILES) scripts/equiv_netlist.tcl tools/equiv_pairs.py \
+	    tools/equiv_report.py tools/tools.mk -- "$(DESIGN_PARAMS) $(MFIX_DEFINES)" "$(SYNTH_LIBS) $(MACRO_LIBS)"
+
+$(MFIX_CHANGED_LIST): $(MFIX_CHANGED)/inputs.sha256
+	$(MAKE) --no-print-directory -f Makefile mfix-changed-run BUILD=$(MFIX_BUILD) DESIGN_JSON=$(MFIX_DESIGN) \
+	    RTL_DEFINES="$(MFIX_DEFINES)" EQUIV_FINAL_IN=$(ECO_V) EQUIV_STAGES= PNR_THREADS=$(MFIX_THREADS) \
+	    MFIX_CHANGED_STAGES=$(ECO_BASE)/synth/stages MFIX_CHANGED_OUT=$(abspath $@)
+
+# The job ends with exit 2 where points differ, so its report alone judges it.
+MFIX_CHANGED_JOB = $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/mfix_changed/equiv
+mfix-changed-run:
+	$(call equiv_final_inputs,$(MFIX_CHANGED_JOB))
+	$(call equiv_pairs,$(MFIX_CHANGED_JOB),$(MFIX_CHANGED_STAGES))
+	printf '%s\n' "$$equiv_points_job" > $(MFIX_CHANGED_JOB)/job.yaml
+	cd $(MFIX_CHANGED_JOB) && { $(call equiv_run,job.yaml) > run.log 2>&1 || true; }
+	$(call equiv_changed,$(MFIX_CHANGED_JOB)/report.json,$(MFIX_CHANGED_OUT))
+
+# The simulation alone, on the plan's own words, misses ID bit 8, which changes
+# only on a read of word 9, so the plan must stop and name that register.
+mfix-changed-bad: $(MFIX_CHANGED_LIST) $(MFIX_SYNTH) $(ECO_FINAL)
+	@mkdir -p $(MFIX_CHANGED)/bad
+	! python3 flow/mfix/plan.py flow/mfix/patch.txt --netlist $(ECO_V) --def $(ECO_FINAL) --resynthesised $(MFIX_SYNTH) \
+	    --chains $(ECO_BASE)/gpl/chains.txt --lib $(MFIX_LIBS) --changed $(MFIX_CHANGED_LIST) --word-sets 1 \
+	    --out $(MFIX_CHANGED)/bad > $(MFIX_CHANGED)/bad/log.txt 2>&1
+	tail -n 1 $(MFIX_CHANGED)/bad/log.txt
+	grep -q "by equivalence alone: u_axi.read_data\[8\]; by the simulation alone: none$$" $(MFIX_CHANGED)/bad/log.txt
+
 # spares for the patch, the nets that it touches and the new scan chains
-$(MFIX_PLAN)/inputs.sha256: $(MFIX_SYNTH) $(ECO_FINAL) FORCE
+$(MFIX_PLAN)/inputs.sha256: $(MFIX_SYNTH) $(ECO_FINAL) $(MFIX_CHANGED_LIST) FORCE
 	@mkdir -p $(MFIX_PLAN)
-	@$(STAMP) $@ $(MFIX_SYNTH) $(ECO_V) $(ECO_FINAL) $(ECO_BASE)/gpl/chains.txt flow/mfix/patch.txt flow/mfix/plan.py \
-	    flow/mfix/model.py flow/mfix/netlist.py -- "$(MFIX_LIBS)"
+	@$(STAMP) $@ $(MFIX_SYNTH) $(ECO_V) $(ECO_FINAL) $(ECO_BASE)/gpl/chains.txt $(MFIX_CHANGED_LIST) flow/mfix/patch.txt \
+	    flow/mfix/plan.py flow/mfix/model.py flow/mfix/netlist.py -- "$(MFIX_LIBS)"
 
 $(MFIX_PLAN)/edits.tcl: $(MFIX_PLAN)/inputs.sha256
 	python3 flow/mfix/plan.py flow/mfix/patch.txt --netlist $(ECO_V) --def $(ECO_FINAL) --resynthesised $(MFIX_SYNTH) \
-	    --chains $(ECO_BASE)/gpl/chains.txt --lib $(MFIX_LIBS) --out $(MFIX_PLAN) > $(MFIX_PLAN)/log.txt 2>&1 \
-	    || { tail -n 5 $(MFIX_PLAN)/log.txt; exit 1; }
+	    --chains $(ECO_BASE)/gpl/chains.txt --lib $(MFIX_LIBS) --changed $(MFIX_CHANGED_LIST) --out $(MFIX_PLAN) \
+	    > $(MFIX_PLAN)/log.txt 2>&1 || { tail -n 5 $(MFIX_PLAN)/log.txt; exit 1; }
 	tail -n 4 $(MFIX_PLAN)/plan.txt
 
 # rewiring and routes of the touched nets

@@ -218,9 +218,12 @@ def flop_key(name):
 
 
 class Simulation:
-    """Words of every net of a netlist; forced maps a net to a word that replaces its driver."""
+    """Words of every net of a netlist; forced maps a net to a word that replaces its driver.
 
-    def __init__(self, netlist, library, forced=None, states=None):
+    A salt draws another set of words, the same for every netlist given the same salt.
+    """
+
+    def __init__(self, netlist, library, forced=None, states=None, salt=""):
         self.netlist = netlist
         self.library = library
         self.value = {"1'b0": 0, "1'b1": MASK, "1'h0": 0, "1'h1": MASK}
@@ -230,7 +233,7 @@ class Simulation:
         self._pending = {}
         forced = forced or {}
         for port in netlist.inputs:
-            self.value[port] = word("port:" + port)
+            self.value[port] = word(salt + "port:" + port)
         pending = []
         for name, pins in netlist.cells.items():
             master = netlist.masters[name]
@@ -255,10 +258,10 @@ class Simulation:
             for pin in outputs:
                 net = pins[pin]
                 if kind == "seq" and pin in ("Q", "QN"):
-                    state = self.states.get(flop_key(name), word("flop:" + flop_key(name)))
+                    state = self.states.get(flop_key(name), word(salt + "flop:" + flop_key(name)))
                     self.value[net] = state if pin == "Q" else MASK ^ state
                 else:
-                    self.value[net] = word(f"pin:{name}/{pin}")
+                    self.value[net] = word(f"{salt}pin:{name}/{pin}")
         for net, value in forced.items():
             self.value[net] = value
         self.forced = set(forced)

@@ -101,8 +101,12 @@ def main():
     parser.add_argument("--resynthesised", required=True, help="netlist synthesised from the changed RTL")
     parser.add_argument("--chains", required=True, help="scan chains of the second revision")
     parser.add_argument("--lib", nargs="+", required=True)
+    parser.add_argument("--changed", help="registers that differ by equivalence, a name and how on each line")
+    parser.add_argument("--word-sets", type=int, default=4, help="sets of random words for the check of that list")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    if args.word_sets < 1:
+        fail("--word-sets must be 1 or more")
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
@@ -132,9 +136,25 @@ def main():
     # registers whose cones change
     resynthesised = netlist.Netlist(args.resynthesised)
     changed = compare_registers(routed, simulation, resynthesised, library)
-    say(f"registers of the resynthesised netlist that differ from the second revision: {len(changed)}")
-    for name, how in changed:
-        say(f"  {name}: {how}")
+
+    # The list comes from equivalence with the changed RTL. Random words seldom
+    # reach some decodes (ID bit 8 changes only on a read of word 9), so the
+    # simulation only checks the list, and draws further sets of words for the
+    # registers that the plan's own words do not tell apart.
+    if args.changed:
+        listed = read_changed(args.changed)
+        say(f"registers that differ from the second revision, by equivalence with the changed RTL: {len(listed)}")
+        for name, how in listed.items():
+            say(f"  {name}: {how}")
+        alone, unlisted, sets = cross_check(listed, changed, routed, resynthesised, library, args.word_sets)
+        if alone or unlisted:
+            fail(f"the simulation on {sets * netlist.WIDTH} random words disagrees with equivalence; by equivalence "
+                 f"alone: {' '.join(alone) or 'none'}; by the simulation alone: {' '.join(unlisted) or 'none'}")
+        say(f"  the simulation on {sets * netlist.WIDTH} random words names the same {len(listed)}")
+    else:
+        say(f"registers of the resynthesised netlist that differ from the second revision: {len(changed)}")
+        for name, how in changed:
+            say(f"  {name}: {how}")
 
     # anchors
     centre_cells = [register(like) for _, _, _, like, _ in flops] + [register(name) for name, _, _ in connects]
@@ -310,9 +330,31 @@ def main():
         sys.exit(1)
 
 
-def compare_registers(old, old_simulation, new, library, roles=None):
+def read_changed(path):
+    listed = {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.rstrip("\n").split("\t")
+        if len(fields) != 2 or not fields[0]:
+            fail(f"{path}:{number}: unread line")
+        listed[fields[0]] = fields[1]
+    return listed
+
+
+def cross_check(listed, found, old, new, library, word_sets):
+    """Registers that only equivalence names, those that only the simulation names, and the sets of words drawn."""
+    seen = {name for name, _ in found}
+    sets = 1
+    while sets < word_sets and set(listed) - seen:
+        salt = f"set {sets}:"
+        more = compare_registers(old, netlist.Simulation(old, library, salt=salt), new, library, salt=salt)
+        seen.update(name for name, _ in more)
+        sets += 1
+    return sorted(set(listed) - seen), sorted(seen - set(listed)), sets
+
+
+def compare_registers(old, old_simulation, new, library, roles=None, salt=""):
     """Registers whose next state differs on the random words, or that only the new netlist has."""
-    new_simulation = netlist.Simulation(new, library)
+    new_simulation = netlist.Simulation(new, library, salt=salt)
     old_flops = {netlist.flop_key(cell): cell for cell in old.cells
                  if old.masters[cell] in library.sequential and "D" in old.cells[cell]}
     for instance, role in (roles or {}).items():
