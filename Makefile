@@ -373,6 +373,7 @@ include flow/masks.mk
 include flow/mutants_lost.mk
 include flow/diff.mk
 include flow/grade.mk
+include flow/units.mk
 
 clean-flow:
 	rm -rf $(BUILD)

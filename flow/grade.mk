@@ -11,10 +11,11 @@ GRADE_MK_READ := 1
 GRADE_BUILD   ?= build/cgra_tile_1ghz
 GRADE_DESIGN  := design_1ghz.json
 GRADE_SEED    ?= 1
+GRADE_TOP_ROW ?= pairs
 GRADE_FILES   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_DESIGN))
 GRADE_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in json.load(open(sys.argv[1]))["defines"].items()))' $(GRADE_DESIGN))
 GRADE_VARS     = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) RTL_FILES="$(GRADE_FILES)" RTL_DEFINES="$(GRADE_DEFINES)" \
-                 SDC_FUNC=constraints/func_1ghz.sdc PIN_ORDER=flow/pins_eco.csv TOP_ROW_PLAN=pairs PLACE_SEED=$(GRADE_SEED) \
+                 SDC_FUNC=constraints/func_1ghz.sdc PIN_ORDER=flow/pins_eco.csv TOP_ROW_PLAN=$(GRADE_TOP_ROW) PLACE_SEED=$(GRADE_SEED) \
                  SIGNOFF_CONFIG=signoff/cgra_tile_1ghz.toml SIGNOFF_OUT=build/signoff/cgra_tile_1ghz
 
 .PHONY: grade signoff-1ghz gpl-check-1ghz early-1ghz views-1ghz views-1ghz-commit

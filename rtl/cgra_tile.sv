@@ -310,12 +310,38 @@ module cgra_tile #(
   end
 
   // Pairs of units that are not built read as 0.
+  logic [63:0] bt_read_data;
+
   always_comb begin
-    bt_mem_rdata = bt_rd_ctx ? 64'd0 : imem_bt_rdata;
+    bt_read_data = bt_rd_ctx ? 64'd0 : imem_bt_rdata;
     for (int p = 0; p < UNITS / 2; p++) begin
       if (bt_rd_ctx && bt_rd_pair == 3'(p))
-        bt_mem_rdata = {ctx_rdata[2*p+1], ctx_rdata[2*p]};
+        bt_read_data = {ctx_rdata[2*p+1], ctx_rdata[2*p]};
     end
+  end
+
+  // Block-transfer read select
+  // The 1 GHz grade keeps one select register a pair, so that neither a decode nor
+  // one select net spans the twelve macros on the way to the read register.
+  if (SPEED_GRADE != 0) begin : g_bt_read
+    logic [UNITS/2-1:0] pair_read;
+    logic               imem_read;
+
+    always_ff @(posedge clk) begin
+      if (bt_mem_req) begin
+        imem_read <= !bt_mem_sel;
+        for (int p = 0; p < UNITS / 2; p++)
+          pair_read[p] <= bt_mem_sel && bt_mem_addr[10:8] == 3'(p);
+      end
+    end
+
+    always_comb begin
+      bt_mem_rdata = {64{imem_read}} & imem_bt_rdata;
+      for (int p = 0; p < UNITS / 2; p++)
+        bt_mem_rdata = bt_mem_rdata | ({64{pair_read[p]}} & {ctx_rdata[2*p+1], ctx_rdata[2*p]});
+    end
+  end else begin : g_bt_read_direct
+    assign bt_mem_rdata = bt_read_data;
   end
 
   // Central register file
@@ -405,7 +431,9 @@ module cgra_tile #(
 
   // Top row
   for (genvar c = 0; c < 4; c++) begin : g_top
-    fu_top u_fu (
+    fu_top #(
+      .SPEED_GRADE (SPEED_GRADE)
+    ) u_fu (
       .clk         (clk),
       .rst         (core_rst),
       .stall       (stall),

@@ -45,20 +45,25 @@ module ctx_mem #(
   if (EARLY_CTX) begin : g_early
     logic [7:0]  read_addr;
     logic [7:0]  word_addr;
-    logic        hit;
+    logic        late_write;
+    logic [7:0]  late_addr;
+    logic [31:0] late_data;
     logic [31:0] q;
 
-    // A write replaces the word now on the macro's output, or in a stall the held
-    // word, since the 900 MHz read of either comes after the write. Outside a stall
-    // the held word was read before the write and is left alone.
-    assign hit = write && bt_addr == (stall ? word_addr : read_addr);
-
+    // A write is copied into the register one cycle late, in the stall that every
+    // block-transfer access to a busy tile brings, so that the block-transfer head
+    // logic ends at a register here. By then the register holds the word that was
+    // on the macro's output when the write came, or the word it held through a
+    // stall, and the 900 MHz read of either comes after the write.
     always_ff @(posedge clk) begin
-      read_addr <= rd_addr;
+      read_addr  <= rd_addr;
+      late_write <= write;
+      late_addr  <= bt_addr;
+      late_data  <= bt_wdata;
       if (!stall)
         word_addr <= read_addr;
-      if (hit)
-        q <= bt_wdata;
+      if (late_write && late_addr == word_addr)
+        q <= late_data;
       else if (!stall)
         q <= rdata;
     end

@@ -5,7 +5,9 @@
 // drives at most one next-write result (load in R, then multiply in E2, then ALU in
 // E), which the W register takes and which is also the unit's output to row 1.
 
-module fu_top (
+module fu_top #(
+  parameter int SPEED_GRADE = 0
+) (
   input  logic        clk,
   input  logic        rst,
   input  logic        stall,
@@ -134,8 +136,33 @@ module fu_top (
   logic x_load;
   logic m_load;
 
-  assign d_collide = d_valid && (((write_alu || write_imm) && (e_mul || m_load))
-                              || (is_mul && x_load));
+  /* verilator lint_off UNUSEDSIGNAL */
+  // read by the 900 MHz decoder alone
+  logic collide;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign collide = d_valid && (((write_alu || write_imm) && (e_mul || m_load))
+                            || (is_mul && x_load));
+
+  // The decoder holds in VLIW mode alone, so the 1 GHz grade decodes the check
+  // from the bundle word, which keeps the context word off the path to fetch.
+  if (SPEED_GRADE != 0) begin : g_bundle_collide
+    logic [5:0] bundle_op;
+    logic [4:0] bundle_func;
+    logic       bundle_alu;
+    logic       bundle_mul;
+    logic       bundle_write;
+
+    assign bundle_op   = bundle_word[31:26];
+    assign bundle_alu  = bundle_op == OP_ALU || bundle_op[5];
+    assign bundle_func = bundle_op[5] ? bundle_op[4:0] : bundle_word[4:0];
+    assign bundle_mul  = bundle_alu && bundle_func >= FUNC_MULLL && bundle_func <= FUNC_MULHH;
+    assign bundle_write = (bundle_alu && !bundle_mul) || bundle_op == OP_MOVHI || bundle_op == OP_MOVI;
+
+    assign d_collide = d_valid && !d_array && ((bundle_write && (e_mul || m_load)) || (bundle_mul && x_load));
+  end else begin : g_collide
+    assign d_collide = collide;
+  end
 
   // E stage registers
   logic        e_load;
@@ -213,6 +240,28 @@ module fu_top (
     .p   (mul_p)
   );
 
+  // Multiplier of the 1 GHz grade
+  // The released multiplier stays as it is, so that the 900 MHz netlist keeps its
+  // names. In the grade nothing reads it and synthesis removes it.
+  logic [31:0] product;
+
+  if (SPEED_GRADE != 0) begin : g_booth
+    logic [31:0] booth_p;
+
+    mul16_booth u_mul_booth (
+      .clk (clk),
+      .en  (e_mul && !stall),
+      .sel (e_mul_sel),
+      .a   (opa),
+      .b   (opb),
+      .p   (booth_p)
+    );
+
+    assign product = booth_p;
+  end else begin : g_array
+    assign product = mul_p;
+  end
+
   // Address generator
   logic [15:0] a_reg;
   logic [15:0] s_reg;
@@ -289,7 +338,7 @@ module fu_top (
   end
 
   assign nw_data = ({32{r_load}} & load_word)
-                 | ({32{pick_mul}} & mul_p)
+                 | ({32{pick_mul}} & product)
                  | ({32{pick_alu}} & alu_y)
                  | ({32{pick_imm}} & {{16{e_imm[15]}}, e_imm});
 
