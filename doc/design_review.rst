@@ -390,3 +390,176 @@ function (release 1.2). Each case has its run or test.
        and the worst new paths (+59.4 ps setup, +29.5 ps hold) are in the record.
      - runs 022 and 023 (``make signoff-mfix`` with ``--record``: SIGNOFF PASS)
 
+
+Review of the 1 GHz grade plan
+------------------------------
+
+The plan of the 1 GHz grade (specification, "The 1 GHz grade") was read twice by
+reviewers who had no part in it. The first read the plan and the released records
+(G1 to G5). The second got only the requirements and the specification's section,
+and worked the early context read cycle by cycle and the budgets again (G6 to G16).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The floorplan first chosen (the central file between slots 1 and 2 in a
+       widened top tier) was run 013's alternative B, which gained nothing on the
+       loop and ran 2.92% of gcells over capacity, because the top tier has about
+       3,700 um2 free for about 6,000 um2 of slots and file.
+     - high
+     - Alternative A (top-row context macros in pairs at the ends of the tier, the
+       slots in the channel between, the file where placement puts it), judged with
+       and without the early read over three seeds, and against columns.
+     - run 024 (nine global routes)
+   * - G2
+     - The loop's listed restructuring (one-hot late result select, read addresses
+       decoded ahead of the data) was already in the released RTL, so it could take
+       nothing off the loop's -65 ps at 1.0 ns.
+     - high
+     - The VT mix of the released loop path was measured first: 9 LVT and 11 SLVT
+       stages of 20 (+45.6 ps at 1.111 ns, release 1.2's routed base). SLVT and the
+       floorplan are the loop's levers; no useful skew, since the loop starts and
+       ends in one register group.
+     - ``make family-paths`` on release 1.2's base; runs 024 and 026
+   * - G3
+     - The multiplier failed in both stages at 1.0 ns (E about -50 ps, E2 about
+       -67 ps) with no lever in the plan; wire is 3% of them.
+     - high
+     - A radix-4 Booth multiplier with a carry-save tree in E, the low 8 bits added
+       in E and a 25-bit add in E2, same latency. It gained 13 ps on E at placement
+       and nothing on E2, because synthesis already builds the released product as a
+       compressed tree; E2 is left to SLVT and repair.
+     - ``mul16-booth-test`` (7.8 million products), ``diff-sim`` (``test=mul``);
+       run 026
+   * - G4
+     - A block-transfer write to a context entry in T(k) - 1 changes the word that
+       step k uses once the macro is read a cycle early; the released testbench
+       writes no entry in use, so it would pass.
+     - high
+     - The write is forwarded into the word register (one cycle late, in the stall
+       that follows it); the stall is unchanged.
+     - ``diff-sim`` (cover points T(k) - 1 and T(k) - 2 in every row),
+       ``diff-sim-bad``, ``mutants-grade``
+   * - G5
+     - The locked pending row ``*`` lets any item be listed.
+     - low
+     - None: a listed item gives SIGNOFF OPEN, never PASS, and the release bars
+       require nothing open, so the lock's job is to keep the testbench unchanged.
+     - none needed
+   * - G6
+     - Read from the section alone, the two address rules could not both hold: if
+       the released address were a register held in a stall, the array rows would
+       skip a step after every stall.
+     - high
+     - The section states the released structure (in a stall every macro is given
+       its last address again) and that every array row reads with the top row's
+       released address. The RTL had it so.
+     - ``diff-sim`` (conflict stalls of one and several cycles during runs)
+   * - G7
+     - The first early read falls in the cycle in which ``ARR`` is in E, which in the
+       released design reads no context; a block-transfer access then would lose
+       the read with no stall behind it.
+     - high
+     - The sequencer stalls after every block-transfer access to an instruction or
+       context macro while the tile is busy, VLIW mode included, so the read is made
+       again; the section says so.
+     - ``diff-sim`` (the sweep starts before ``ARR``)
+   * - G8
+     - The multiplier's E2 (-58.8 ps) had Booth as its lever, but Booth leaves the
+       final add in E2.
+     - high
+     - E2's add is cut to 25 bits by adding the low 8 bits in E; E2 is otherwise
+       left to SLVT and repair, and is listed with the routed figure.
+     - run 026
+   * - G9
+     - The forwarding table's rows overlapped in a one-step loop (the held word and
+       the read in flight of one entry).
+     - medium
+     - One rule: the word register takes the written word in the cycle after the
+       write if it holds a word of that entry.
+     - ``diff-sim`` (``test=modes``, one-step loop)
+   * - G10
+     - The section did not say whether a macro reads in a stall; a gated read would
+       lose a write during a stall of two or more cycles.
+     - medium
+     - Every macro reads in every cycle, stalled or not.
+     - ``diff-sim`` (writes in each cycle of a stall)
+   * - G11
+     - The early address (the step register's next value, with the stall, the loop
+       compare and the start) and the stall enable of about 576 new registers had
+       no budget.
+     - medium
+     - Measured by family at global route: the stall into the array units' clock
+       gates and the block-transfer head into the word registers were the failing
+       ones; the second was cut by forwarding one cycle late.
+     - runs 024 and 026
+   * - G12
+     - Only the block-transfer ports were budgeted again: AXI4-Lite loses 222 ps
+       inside the tile, ``done`` and ``irq`` 111 ps, the other ports 67 ps.
+     - low
+     - The port families are read on the routed grade at 1.0 ns.
+     - run 026, sign-off ``slack``
+   * - G13
+     - T(k) counted without the write's own stall, so a bench written from the text
+       would expect no forwarding for a write in T(k) - 2.
+     - low
+     - The section names the timeline it counts on and gives both cases.
+     - ``diff-sim`` compares against the released RTL, not the text
+   * - G14
+     - "The word register loads d" was undefined for a partial write or a 64-bit
+       beat over two macros.
+     - low
+     - Block-transfer writes have no strobes; each beat writes a pair of units, and
+       each macro's wrapper forwards its own 32-bit half.
+     - ``diff-sim`` (writes to both units of a pair)
+   * - G15
+     - The released levels' netlists were claimed, not shown, to stay unchanged by
+       the grade's parameter.
+     - low
+     - The base's and the metal fix's syntheses are compared with release 1.2's
+       sums in CI, and a clean build compares the routed DEFs.
+     - ``check-released-synth``, ``check-released-bad``; run 027
+   * - G16
+     - Eight Booth digits hold only for signed operands.
+     - low
+     - Every multiply is signed 16 x 16 (specification, ALU functions), so eight
+       digits and one correction row suffice.
+     - ``mul16-booth-test`` (boundary values of both signs)
+
+Review of release 1.2
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The metal fix's changed-register finder (random words through both
+       netlists) missed ID bit 8, because a read of word 9 never came up.
+       Equivalence caught the result at the end, but a next metal fix could plan
+       without a changed register.
+     - medium
+     - The list comes from equivalence of the old netlist against the new RTL,
+       with registers paired by name and every compare point swept; an undecided
+       point fails. The simulation must agree with it.
+     - ``mfix-changed`` (six registers, ID bit 8 among them), ``mfix-changed-bad``
+       (the simulation alone misses it); run 025
+   * - F2
+     - Run 021 showed global-route overflow varying from 0.65% to 2.3% of the die
+       between placement seeds, so a floorplan judged on one seed is judged on
+       noise.
+     - medium
+     - Each floorplan decision of the grade is judged over three seeds.
+     - runs 024 and 026

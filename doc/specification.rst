@@ -765,27 +765,38 @@ stall as in any other cycle of a program.
 
 A block-transfer write takes the macro's port as before, and the stall that follows
 is unchanged. Only a word that was read before the write, but in the released design
-would be read after it, needs care. Each macro's wrapper keeps the address it was
-given in the last cycle (the read in flight) and the address of the word in its
-register, and a write of data d to entry e of this macro in cycle t does this:
+would be read after it, needs care. That is the word on the macro's output when the
+write comes (a read in flight, which the released design would make in the write's
+cycle), or, in a stall, the word already held (which the released design reads
+again after the stall). Each macro's wrapper keeps the address of the word in its
+register and registers every write to its macro. In the cycle after a write of data
+d to entry e, the word register loads d if it holds a word of entry e:
 
-=========================  ===========================================================
-cycle t                    the word register at the end of t
-=========================  ===========================================================
-not stalled                loads d if e is the read in flight, else the macro's output
-stalled                    loads d if e is the held word's entry, else holds
-=========================  ===========================================================
+=============================  ======================================================
+cycle of the write             word register in the next cycle
+=============================  ======================================================
+not stalled                    it loaded the word in flight at the end of the write's
+                               cycle, and now takes d in its place if e matches
+stalled                        it held its word, and now takes d if e matches
+=============================  ======================================================
 
-The first row also covers a one-step loop, in which the held word and the read in
-flight are the same entry: the held word is used in t and the next step gets d, as in
-the released design. In the released timeline without the write's own stall, a write
-in T(k) - 1 hits the read in flight of step k, and a write in T(k) - 2 takes the port
-from step k's read, so that read is made again after the write. A block-transfer
-write is one 64-bit beat to a pair of units, each macro taking its 32-bit half whole
-(there are no strobes), so each wrapper forwards its own half. Block-transfer reads
-of the context memories see the macro's output as before. A differential simulation
-of the grade against the released function checks these cases port by port
-(verification notes).
+The cycle after a block-transfer access to a busy tile is always stalled, so no
+step uses the word register in between, and the block-transfer head logic ends at
+the write register instead of the 384 word registers. In a one-step loop
+(``lstart = lend``) the held word is used in the write's cycle and the next step
+gets d, as in the released design. In the released timeline without the write's own
+stall, a write in T(k) - 1 hits the read of step k in flight, and a write in T(k) - 2
+takes the port from step k's read, so that read is made again after the write. A
+block-transfer write is one 64-bit beat to a pair of units, each macro taking its
+32-bit half whole (there are no strobes), so each wrapper forwards its own half.
+
+Block-transfer reads of the context memories see the macro's output as before. The
+grade keeps one read-select register for each pair of units, loaded with the pair's
+decoded select, so that neither a decode nor one select net spans the twelve macros
+on the way to the read register. The write-port collision check, which holds a
+bundle only in VLIW mode, decodes the bundle word alone, which keeps the context word
+off the path to the fetch stage. A differential simulation of the grade against the
+released function checks these cases port by port (verification notes).
 
 Loop set and throughput
 -----------------------

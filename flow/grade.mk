@@ -18,6 +18,13 @@ GRADE_VARS     = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) RTL_FILES="$(G
                  SDC_FUNC=constraints/func_1ghz.sdc PIN_ORDER=flow/pins_eco.csv TOP_ROW_PLAN=$(GRADE_TOP_ROW) PLACE_SEED=$(GRADE_SEED) \
                  SIGNOFF_CONFIG=signoff/cgra_tile_1ghz.toml SIGNOFF_OUT=build/signoff/cgra_tile_1ghz
 
+# Threads are pinned by stage, so that a rebuild repeats the layout: four through
+# global route, as the floorplan study ran, and eight for the router.
+ifeq ($(abspath $(BUILD)),$(abspath $(GRADE_BUILD)))
+$(FLOORPLAN_OUT) $(SCAN_OUT) $(GPL_OUT) $(PLACE_OUT) $(CTS_OUT) $(GRT_OUT): override PNR_THREADS := 4
+$(ROUTE_OUT) $(FINAL_OUT): override PNR_THREADS := 8
+endif
+
 .PHONY: grade signoff-1ghz gpl-check-1ghz early-1ghz views-1ghz views-1ghz-commit
 grade: grade-gds
 

@@ -29,10 +29,13 @@ file mkdir $out
 report_worst_slack -max -digits 1 > $out/wns.rpt
 report_tns -digits 1 > $out/tns.rpt
 
-proc registers {pattern} {
-    set cells [get_cells -quiet -filter "is_sequential == true" $pattern]
+proc registers {args} {
+    set cells {}
+    foreach pattern $args {
+        lappend cells {*}[get_cells -quiet -filter "is_sequential == true" $pattern]
+    }
     if {[llength $cells] == 0} {
-        error "no registers match $pattern"
+        error "no registers match $args"
     }
     return $cells
 }
@@ -49,7 +52,8 @@ set operands [get_pins "g_top\\\[*\\\].u_fu.op?\\\[*\\\]\$_DFFE_PP_/D"]
 set slot_registers [lmap cell [registers "g_top\\\[*\\\].u_fu.*"] {
     expr {[string match {*.u_mul*} [get_full_name $cell]] ? [continue] : $cell}
 }]
-set multiplier [registers "g_top\\\[*\\\].u_fu.u_mul*"]
+# the released multiplier, or the grade's Booth multiplier
+set multiplier [registers "g_top\\\[*\\\].u_fu.u_mul*" "g_top\\\[*\\\].u_fu.g_booth.u_mul*"]
 set top_context [get_cells "g_top\\\[*\\\].u_ctx.*"]
 set row_context [get_cells "g_row\\\[*\\\].g_col\\\[*\\\].u_ctx.*"]
 set bt_inputs [get_ports bt_*]
