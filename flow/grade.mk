@@ -12,10 +12,15 @@ GRADE_BUILD   ?= build/cgra_tile_1ghz
 GRADE_DESIGN  := design_1ghz.json
 GRADE_SEED    ?= 1
 GRADE_TOP_ROW ?= pairs
+# The grade keeps the released outline with about 900 more cells of logic and
+# repair, so its placement stands at 60 to 62% where the base's did at 55%. The
+# ceiling is the grade's own; the routed layout is the test of it.
+GRADE_UTILIZATION_CEILING := 62
 GRADE_FILES   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(GRADE_DESIGN))
 GRADE_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in json.load(open(sys.argv[1]))["defines"].items()))' $(GRADE_DESIGN))
 GRADE_VARS     = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) RTL_FILES="$(GRADE_FILES)" RTL_DEFINES="$(GRADE_DEFINES)" \
                  SDC_FUNC=constraints/func_1ghz.sdc PIN_ORDER=flow/pins_eco.csv TOP_ROW_PLAN=$(GRADE_TOP_ROW) PLACE_SEED=$(GRADE_SEED) \
+                 UTILIZATION_CEILING=$(GRADE_UTILIZATION_CEILING) \
                  SIGNOFF_CONFIG=signoff/cgra_tile_1ghz.toml SIGNOFF_OUT=build/signoff/cgra_tile_1ghz
 
 # Threads are pinned by stage, so that a rebuild repeats the layout: four through
