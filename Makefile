@@ -128,14 +128,16 @@ $(ROUTE_OUT): $(BUILD)/route/inputs.sha256
 	STAGE_IN=$(GRT_OUT) STAGE_DIR=$(BUILD)/route $(PNR_RUN) flow/route.tcl 2>&1 | tee $(BUILD)/route/log.txt
 
 # final views and timing on extracted wires
+# FINAL_IN may name a stage behind the route, such as the grade's clock ECO.
 FINAL_OUT := $(BUILD)/final/$(DESIGN_TOP).def
+FINAL_IN  ?= $(ROUTE_OUT)
 final: $(FINAL_OUT)
 
-$(BUILD)/final/inputs.sha256: $(ROUTE_OUT) FORCE
-	@$(STAMP) $@ $(ROUTE_OUT) $(SDC_FUNC) flow/final.tcl flow/read_corners.tcl flow/read_constraints.tcl -- "$(RCX_RULES)"
+$(BUILD)/final/inputs.sha256: $(FINAL_IN) FORCE
+	@$(STAMP) $@ $(FINAL_IN) $(SDC_FUNC) flow/final.tcl flow/read_corners.tcl flow/read_constraints.tcl -- "$(RCX_RULES)"
 
 $(FINAL_OUT): $(BUILD)/final/inputs.sha256
-	STAGE_IN=$(ROUTE_OUT) STAGE_DIR=$(BUILD)/final $(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/final/log.txt
+	STAGE_IN=$(FINAL_IN) STAGE_DIR=$(BUILD)/final $(PNR_RUN) flow/final.tcl 2>&1 | tee $(BUILD)/final/log.txt
 
 # GDS, merged from the DEF and the cells' layouts
 # The .lyt names its LEF files relative to the DEF's folder, so both are given by

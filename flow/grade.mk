@@ -20,7 +20,7 @@ GRADE_FILES   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(
 GRADE_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in json.load(open(sys.argv[1]))["defines"].items()))' $(GRADE_DESIGN))
 GRADE_VARS     = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) RTL_FILES="$(GRADE_FILES)" RTL_DEFINES="$(GRADE_DEFINES)" \
                  SDC_FUNC=constraints/func_1ghz.sdc PIN_ORDER=flow/pins_eco.csv TOP_ROW_PLAN=$(GRADE_TOP_ROW) PLACE_SEED=$(GRADE_SEED) \
-                 UTILIZATION_CEILING=$(GRADE_UTILIZATION_CEILING) \
+                 UTILIZATION_CEILING=$(GRADE_UTILIZATION_CEILING) FINAL_IN=$(GRADE_BUILD)/clock_eco/clock_eco.odb \
                  SIGNOFF_CONFIG=signoff/cgra_tile_1ghz.toml SIGNOFF_OUT=build/signoff/cgra_tile_1ghz
 
 # Threads are pinned by stage, so that a rebuild repeats the layout: four through
@@ -28,6 +28,32 @@ GRADE_VARS     = BUILD=$(GRADE_BUILD) DESIGN_JSON=$(GRADE_DESIGN) RTL_FILES="$(G
 ifeq ($(abspath $(BUILD)),$(abspath $(GRADE_BUILD)))
 $(FLOORPLAN_OUT) $(SCAN_OUT) $(GPL_OUT) $(PLACE_OUT) $(CTS_OUT) $(GRT_OUT): override PNR_THREADS := 4
 $(ROUTE_OUT) $(FINAL_OUT): override PNR_THREADS := 8
+
+# clock ECO on the routed database, between route and final
+# A leaf with a sink over CLOCK_ECO_SLEW at the typical corner is split in two,
+# 5 ps inside sign-off's 60 ps, since the stage's extraction read 2.7 ps under
+# sign-off's on the one such leaf of the first route.
+CLOCK_ECO_SLEW := 55
+CLOCK_ECO_OUT  := $(BUILD)/clock_eco/clock_eco.odb
+$(CLOCK_ECO_OUT): override PNR_THREADS := 8
+.PHONY: clock-eco
+clock-eco: $(CLOCK_ECO_OUT)
+
+$(BUILD)/clock_eco/inputs.sha256: $(ROUTE_OUT) FORCE
+	@$(STAMP) $@ $(ROUTE_OUT) $(SDC_FUNC) flow/clock_eco.tcl flow/read_constraints.tcl $(LAYOUT_HOOKS) \
+	    -- "$(CLOCK_ECO_SLEW) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_TIME_LIMIT) $(FILL_CELLS) $(RCX_RULES)"
+
+$(CLOCK_ECO_OUT): $(BUILD)/clock_eco/inputs.sha256
+	CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) CLOCK_ECO_SPLIT=1 STAGE_IN=$(ROUTE_OUT) STAGE_DIR=$(BUILD)/clock_eco \
+	    $(PNR_RUN) flow/clock_eco.tcl 2>&1 | tee $(BUILD)/clock_eco/log.txt
+
+# With no leaf split, the routed layout's late sinks must stop the stage.
+.PHONY: clock-eco-bad
+clock-eco-bad: $(ROUTE_OUT)
+	mkdir -p $(BUILD)/clock_eco_bad
+	! CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) CLOCK_ECO_SPLIT=0 STAGE_IN=$(ROUTE_OUT) STAGE_DIR=$(BUILD)/clock_eco_bad \
+	    $(PNR_RUN) flow/clock_eco.tcl > $(BUILD)/clock_eco_bad/log.txt 2>&1
+	grep "clock ECO: sinks still over $(CLOCK_ECO_SLEW) ps" $(BUILD)/clock_eco_bad/log.txt
 endif
 
 .PHONY: grade signoff-1ghz gpl-check-1ghz early-1ghz views-1ghz views-1ghz-commit
