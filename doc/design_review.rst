@@ -435,9 +435,10 @@ and worked the early context read cycle by cycle and the budgets again (G6 to G1
      - A radix-4 Booth multiplier with a carry-save tree in E, the low 8 bits added
        in E and a 25-bit add in E2, same latency. It gained 13 ps on E at placement
        and nothing on E2, because synthesis already builds the released product as a
-       compressed tree; E2 is left to SLVT and repair.
+       compressed tree. E2 is left to SLVT and repair: on the routed layout E reads
+       +21.7 ps and E2 +33.7 ps.
      - ``mul16-booth-test`` (7.8 million products), ``diff-sim`` (``test=mul``);
-       run 026
+       runs 026 and 027
    * - G4
      - A block-transfer write to a context entry in T(k) - 1 changes the word that
        step k uses once the macro is read a cycle early; the released testbench
@@ -461,7 +462,8 @@ and worked the early context read cycle by cycle and the budgets again (G6 to G1
      - The section states the released structure (in a stall every macro is given
        its last address again) and that every array row reads with the top row's
        released address. The RTL had it so.
-     - ``diff-sim`` (conflict stalls of one and several cycles during runs)
+     - ``diff-sim`` (writes in bank-conflict stalls, 372 of them, and random
+       traffic)
    * - G7
      - The first early read falls in the cycle in which ``ARR`` is in E, which in the
        released design reads no context; a block-transfer access then would lose
@@ -470,27 +472,29 @@ and worked the early context read cycle by cycle and the budgets again (G6 to G1
      - The sequencer stalls after every block-transfer access to an instruction or
        context macro while the tile is busy, VLIW mode included, so the read is made
        again; the section says so.
-     - ``diff-sim`` (the sweep starts before ``ARR``)
+     - ``diff-sim`` (``test=modes``: writes from two cycles before ``ARR`` on)
    * - G8
      - The multiplier's E2 (-58.8 ps) had Booth as its lever, but Booth leaves the
        final add in E2.
      - high
-     - E2's add is cut to 25 bits by adding the low 8 bits in E; E2 is otherwise
-       left to SLVT and repair, and is listed with the routed figure.
-     - run 026
+     - E2's add is cut to 25 bits by adding the low 8 bits in E, and E2 is
+       otherwise left to SLVT and repair, which closes it on the routed layout
+       (+33.7 ps).
+     - runs 026 and 027
    * - G9
      - The forwarding table's rows overlapped in a one-step loop (the held word and
        the read in flight of one entry).
      - medium
      - One rule: the word register takes the written word in the cycle after the
        write if it holds a word of that entry.
-     - ``diff-sim`` (``test=modes``, one-step loop)
+     - ``diff-sim`` (``test=sweep``, the loop of one step)
    * - G10
      - The section did not say whether a macro reads in a stall; a gated read would
        lose a write during a stall of two or more cycles.
      - medium
      - Every macro reads in every cycle, stalled or not.
-     - ``diff-sim`` (writes in each cycle of a stall)
+     - ``diff-sim`` (writes in bank-conflict stalls, and two writes in
+       consecutive cycles in ``test=modes``)
    * - G11
      - The early address (the step register's next value, with the stall, the loop
        compare and the start) and the stall enable of about 576 new registers had
@@ -504,8 +508,9 @@ and worked the early context read cycle by cycle and the budgets again (G6 to G1
      - Only the block-transfer ports were budgeted again: AXI4-Lite loses 222 ps
        inside the tile, ``done`` and ``irq`` 111 ps, the other ports 67 ps.
      - low
-     - The port families are read on the routed grade at 1.0 ns.
-     - run 026, sign-off ``slack``
+     - The port families are read on the routed grade at 1.0 ns: the worst input
+       +57.6 ps, the worst output +114.5 ps, and sign-off's port budgets pass.
+     - run 027, sign-off ``slack``
    * - G13
      - T(k) counted without the write's own stall, so a bench written from the text
        would expect no forwarding for a write in T(k) - 2.
@@ -518,7 +523,7 @@ and worked the early context read cycle by cycle and the budgets again (G6 to G1
      - low
      - Block-transfer writes have no strobes; each beat writes a pair of units, and
        each macro's wrapper forwards its own 32-bit half.
-     - ``diff-sim`` (writes to both units of a pair)
+     - ``diff-sim`` (``test=sweep``, all six pairs)
    * - G15
      - The released levels' netlists were claimed, not shown, to stay unchanged by
        the grade's parameter.

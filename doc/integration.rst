@@ -331,6 +331,41 @@ A driver can read ID bits [15:8] to learn whether LOST is there. A driver writte
 for the second revision runs unchanged on this one, since LOST and IRQ_EN bit 1
 reset to 0 and raise no interrupt unless IRQ_EN bit 1 is set.
 
+The 1 GHz grade
+---------------
+
+``cgra_tile_1ghz`` is the tile for the SoC's faster bin. It has the second
+revision's outline, keep-out, pins and pin order, and the metal-fix revision's
+registers and behaviour at every port, so a driver and the SoC's floorplan take it
+as they take the metal-fix revision (interface, 1 GHz grade). Take its own views,
+from ``views/cgra_tile_1ghz/`` (``make views-1ghz``): the abstract has the same pins
+and straps, but the timing models, the constraint files, the scan chains and the
+spare list are its own.
+
+==============================  ====================================================
+item                            1 GHz grade
+==============================  ====================================================
+``clk``                         1000 ps; ``clk_axi`` 2000 ps, divided in the tile
+block-transfer ports            520 ps input and output delay (52%)
+AXI4-Lite ports                 1,000 ps on ``clk_axi``
+``done``, ``irq``               390 ps
+``rst_n``, ``aclk_phase``,      400 ps
+scan pins in functional mode
+clock insertion of ``clk``,     228.1 / 248.4 / 273.6 ps at SS, 130.7 / 151.7 / 172.3
+min / mean / max                ps at FF (``make views-1ghz``, run 027)
+clock insertion of              241.9 / 244.3 / 246.7 ps at SS, 146.8 / 149.0 / 151.0
+``clk_axi``                     ps at FF
+leakage in the timing models    3.627 mW (SS), 2.518 mW (TT), 2.446 mW (FF)
+power on the workload, SS       132.0 mW, of it 117.7 mW SRAM macros with the stated figures at 1 GHz and
+                                2.3 mW clock network (sign-off ``power``, run 027)
+static IR drop, fed at the      2.85% (17.9 mV) on the worse rail (sign-off ``ir``, run 027)
+bumps
+==============================  ====================================================
+
+The SoC's budgets at the tile's boundary are otherwise the second revision's. The
+grade's scan chains are 16 as before, stitched on its own placement, so the test
+program takes their lengths and order from the grade's chain view.
+
 Open
 ----
 

@@ -312,3 +312,33 @@ unchanged.
    * - block-transfer input and output delay
      - 445 ps
      - 578 ps
+
+1 GHz grade
+~~~~~~~~~~~
+
+The 1 GHz grade, ``cgra_tile_1ghz``, has the second revision's pins in the same
+places and order, and the metal-fix revision's registers (ID 0x4347_0102, LOST and
+IRQ_EN bit 1). Every port behaves cycle for cycle as in the metal-fix revision, so
+this document holds for it unchanged. Only the clock and the port budgets differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - second and metal-fix revisions
+     - 1 GHz grade
+   * - ``clk``, ``clk_axi``
+     - 1111 ps, 2222 ps
+     - 1000 ps, 2000 ps
+   * - block-transfer input and output delay
+     - 578 ps
+     - 520 ps
+   * - AXI4-Lite input and output delay
+     - 1,000 ps
+     - 1,000 ps
+   * - ``done``, ``irq`` output delay
+     - 390 ps
+     - 390 ps
+   * - ``rst_n``, ``aclk_phase`` and scan pins in functional mode
+     - 445 ps
+     - 400 ps

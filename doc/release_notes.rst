@@ -1,6 +1,86 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 adds a fourth level, the 1 GHz grade ``cgra_tile_1ghz``, for the SoC's
+faster bin. It takes the tile's slot with the second revision's pins and the
+metal-fix revision's function, cycle for cycle at every port, so software and the
+SoC's floorplan see the same tile. The three released levels are release 1.2's
+layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - second revision
+     - metal-fix revision
+     - 1 GHz grade
+   * - core clock
+     - 1111 ps
+     - 1111 ps
+     - 1111 ps
+     - 1000 ps
+   * - layout
+     - run 018's
+     - run 019's
+     - run 022's
+     - run 027
+   * - routed DEF in a clean build
+     - byte-equal to run 023's (run 027)
+     - byte-equal to run 023's (run 027)
+     - byte-equal to run 023's (run 027)
+     - new
+   * - sign-off of record
+     - run 023, SIGNOFF PASS
+     - run 023, SIGNOFF PASS
+     - run 023, SIGNOFF PASS
+     - run 027, SIGNOFF PASS
+   * - setup / hold slack
+     - +34.4 / +17.4 ps
+     - +34.7 / +17.4 ps
+     - +34.7 / +17.4 ps
+     - +22.8 / +5.3 ps
+   * - hand-off views
+     - ``views/cgra_tile/``
+     - ``views/cgra_tile_eco/``
+     - ``views/cgra_tile_mfix/``
+     - ``views/cgra_tile_1ghz/``
+
+What changed from 1.2:
+
+- The grade's RTL behind the top-level parameter ``SPEED_GRADE``, set by the define
+  ``CGRA_SPEED_GRADE`` in ``design_1ghz.json``: every context macro read a cycle
+  early into a word register, with block-transfer writes forwarded into it one
+  cycle late; one block-transfer read select for each pair of units; the write-port
+  collision check on the bundle word alone; and a radix-4 Booth multiplier. With
+  the parameter off, synthesis gives release 1.2's netlists byte for byte, which CI
+  checks (``make check-released-synth``).
+- The grade's flow, from its own design file, constraints (``constraints/func_1ghz.sdc``)
+  and build folder, with the second revision's pins and the top-row context macros
+  in pairs (``flow/grade.mk``; ``make grade-TARGET`` runs any stage or check on it).
+- A differential simulation of the grade against the released function
+  (``make diff-sim``), its bad inputs, and 105 mutants of the new logic
+  (``make mutants-grade``).
+- The metal fix's changed registers now come from equivalence (``make mfix-changed``),
+  with the random-word simulation as a cross-check (review F1).
+- The worst path of each path family with its threshold flavours
+  (``make family-paths``).
+- CI runs the grade beside the base in three lanes.
+
+Known limits of this release:
+
+- The limits of release 1.2 stand for the three released levels.
+- The grade's layout closes only after the repair on extracted wires: its global
+  route reads 84 to 97 ps short over three seeds (run 026). Its hold at FF is
+  +5.3 ps after the clock ECO, against +16.7 ps before it.
+- The grade's release run (``signoff run --release``) and a build of it from a
+  clean checkout were not run; the released levels were built from a clean clone
+  and match run 023, but their sign-off was not run again.
+- The Booth multiplier is shown equal to the released one by simulation alone.
+
 Release 1.2
 -----------
 

@@ -737,9 +737,17 @@ The levers, in the order of what they buy:
    multiplier and the port paths. The loop starts and ends in one register group, so
    useful skew cannot help it.
 4. *Multiplier.* A radix-4 Booth multiplier compresses its eight partial products
-   in carry-save form in E and registers sum and carry, so E has no carry-propagate
-   add (about 250 ps less, for about 80 ps of Booth selection). E2 adds sum and
-   carry in the same cycle as today, so the latency stays two cycles.
+   and a correction row in carry-save form in E, adds only the low 8 bits there,
+   and registers their carry with the upper 24 bits of sum and carry. E2 adds those
+   in 25 bits, in the same cycle as today, so the latency stays two cycles. Every
+   multiply is signed 16 x 16, so eight digits suffice. The estimate was about 250 ps
+   off E for the carry-propagate adds. Synthesis already builds the released
+   product as one compressed tree, so the measured gain is 13 ps on E at placement
+   and nothing on E2, which the repair closes with SLVT.
+
+The grade's worst paths at global route stayed 84 to 97 ps short over three seeds
+(runs 024 and 026), in the top row's D stage and the branch into fetch, and the
+routed layout closed them by repair on extracted wires (run 027).
 
 Early context read
 ~~~~~~~~~~~~~~~~~~

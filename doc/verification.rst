@@ -298,6 +298,80 @@ cycles, and its ``equiv`` check against the resynthesised netlist passed.
 Glitches on clocks and resets, and scan mode, are not judged by this job. Sign-off's
 own check is unchanged and still prints its note.
 
+Differential simulation of the 1 GHz grade
+------------------------------------------
+
+The grade must behave like the metal-fix revision's function at every port, cycle
+for cycle (specification, The 1 GHz grade). ``tb/cgra_tile_diff_tb.sv`` places two
+tiles side by side, ``u_ref`` (``METAL_REV`` = 1, ``SPEED_GRADE`` = 0) and ``u_dut``
+(``SPEED_GRADE`` = 1), drives both with the same inputs and compares every output at
+every falling edge of ``clk``. The first difference stops the run with the port, the
+cycle, both values and what the last context write hit. The bench has no model of
+the results, so after each program run it reads them back over the block-transfer
+read channel, and CYCLES, OPS, STALLS, PC and STATUS over AXI4-Lite. Both tiles start
+from zeros, so data outputs with their valid low must agree as well. ``make
+diff-sim`` runs the following four at a time, in about 50 s:
+
+==================  =========================================================  =====
+run                 stimulus                                                   time
+==================  =========================================================  =====
+``sweep``           one context write per program run, at each cycle of a      33 s
+                    loop program, for all six pairs and five entries, then
+                    around a loop of one step (2,082 runs)
+``modes``           two writes in consecutive cycles, at each cycle of a       30 s
+                    VLIW loop around two array runs (924 runs)
+``mul``             multiplies of all pairs of sixteen corner values in the    2 s
+                    four half selections
+``random``          random programs under random block-transfer and AXI4-Lite  5-8 s
+(seeds 1 to 3)      traffic, STARTs while busy and ``rst_n`` pulses
+==================  =========================================================  =====
+
+The random traffic stays legal: a top-row context word is replaced only by one of the
+same write latency, so that array mode never meets a write-port collision, and a
+program bundle keeps its control slot.
+
+A monitor reads ``u_ref``'s sequencer and memory ports. A write in the cycle in which
+a row's macros read the entry of step k hits T(k) - 1, and one in the unstalled cycle
+before it T(k) - 2. A cover point that a run requires and never hits fails the run.
+
+=====================================================================  ======================
+cover point                                                            hits
+=====================================================================  ======================
+T(k) - 1 and T(k) - 2 in each row (sweep)                              13 steps each
+the same where the step before uses the entry too (sweep)              9 and 9
+write in a bank-conflict stall, and to the entry re-read then (sweep)  372 and 16
+two writes in consecutive cycles at T(k) - 1 or T(k) - 2 (modes)       32
+writes at -2 to +2 unstalled cycles around ARR, the return, a taken    at least 14 in each
+branch, the last pass and the loop exit (modes)                        of the 25 bins
+=====================================================================  ======================
+
+``make diff-sim-bad`` cuts the forwarding of a write into the word register
+(``ctx_mem``'s late copy never taken) in a copy of the RTL and runs the T(k) - 1
+sweep of each row. Each run stopped at step 0 with a port difference (row 0:
+``bt_rd_rsp_data`` in cycle 352, 0x35fa against 0x342c). The T(k) - 2 sweep of the
+loop program passes on the cut design, since the stall after the write makes the
+read again, and fails at the loop of one step, where T(k) - 2 of a step is T(k) - 1
+of the step before. The target then gives ``u_dut`` its write data one cycle late,
+which stops at ``done`` in cycle 170.
+
+``make mutants-grade`` runs 105 mutants of the grade's lines of ``ctx_mem``,
+``seq``, ``mul16_booth`` and the grade's new lines of ``cgra_tile`` and ``fu_top``
+against these runs and the testbench's twelve (about 10 minutes). 91 are caught, all
+by the differential runs (71 by the T(k) - 1 sweep, 3 by the T(k) - 2 sweep, 4 by
+``mul`` and 13 by random seed 1). The 14 others are equivalent: most add or drop a
+macro read whose word no unit uses before it is read again, and the rest change an
+address that is never read, the ``!d_array`` term that the sequencer's hold already
+masks, the read-select enable, or swap the multiplier's sum and carry words, which
+are only ever added. The script lists each with its reason and fails on any other
+survivor. The testbench alone lets the mutant without forwarding survive, and
+``make mutants-grade-bad`` requires that it does.
+
+The bench runs at ``ARRAY_ROWS`` = 2 with ``scan_en`` at 0, never resets
+``s_axi_aresetn`` and simulates in two states, so an unknown that one tile holds and
+the other drops is not seen. A fault in the code that both grades share cannot show
+here, and array-mode write-port collisions, a program error, are never run. The
+multiplier is compared on corner and random operands, not exhaustively.
+
 Known weaknesses
 ----------------
 
@@ -317,3 +391,14 @@ Known weaknesses
   lines. A fault elsewhere that only the new function would show is left to
   sign-off's draw. The script builds with its own model of the kit's clock-gate cell
   (a latch open while ``CLK`` is low, and an AND).
+- The differential simulation of the 1 GHz grade runs at ``ARRAY_ROWS`` = 2 with
+  ``scan_en`` at 0, never resets ``s_axi_aresetn``, and simulates in two states from
+  zeros, so an unknown that one tile holds and the other drops is not seen. It runs
+  in the simulator's Verilator build only. Array-mode write-port collisions are never
+  run.
+- The Booth multiplier is proved equal to the released one by no formal check: the
+  equivalence checker found no relation between their registers, and a two-cycle SAT
+  check ran out of its 600 s. ``make mul16-booth-test`` compares 7.8 million
+  products (every pair of 26 boundary values in every half selection, every x
+  against the boundary z values and the reverse, and 4 million random pairs), and the
+  routed grade is proved equal to its own RTL.

@@ -23,3 +23,7 @@ date,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 2026-12-20,022-metal-fix,b538f24,signoff,34.7,0.0,17.4,0,0,18578,metal-fix revision on run 019's layout (development folder): 30 spare gates and 2 spare flops; 0 cells added removed resized or moved; 66 nets rerouted on M2 to M5; masks M2 V1 V2 M3 V3 M4 V4 M5 changed; sign-off 30 checks passed and record not yet written; new logic +59.4 ps setup +29.5 ps hold (own extraction); routed netlist EQUIVALENT (own check 57 s); 43604 stock-class DRC markers
 2026-12-21,023-release-1.2,a47dc4b,signoff,34.4,0.0,17.4,0,0,18580,clean clone: make signoff make signoff-mfix and make signoff-eco each SIGNOFF PASS with --record and every own check; routed DEFs of base and second revision byte-equal to runs 018 and 019 and the metal-fix revision's to run 022; metal-fix 30 checks 66 nets rerouted 0 cells changed 43604 stock-class DRC markers routed netlist EQUIVALENT (own check 69 s)
 2026-12-21,023-release-1.2-release,a47dc4b,signoff release,34.4,0.0,17.4,0,0,18580,signoff run --release in the clean clone after the records: SIGNOFF PASS for cgra_tile (30 checks) cgra_tile_mfix (31) and cgra_tile_eco (31) with every figure equal to the record
+2026-12-21,024-grade-floorplan,93ac3cd,grt,-40.1,-1674.7,11.2,0.0237,,,1 GHz grade at global route over seeds 1 to 3: alternative A without the early read -136.0 -87.8 -40.1 ps; with it -197.1 -114.9 -99.0 ps; columns with it -155.3 -185.5 -131.6 ps; gcells over the adjusted capacity 1.6 to 2.9%; A and the early read kept
+2026-12-21,025-mfix-changed-registers,2c5bead,plan,,,,,,,the metal fix's changed registers by equivalence (6 in 36 s) against the random-word simulation (5; ID bit 8 missed); the plan's edits byte-equal to release 1.2's
+2026-12-21,026-grade-levers,390ff58,grt,-83.7,-8597.6,10.0,0.0421,,,1 GHz grade with the forwarding one cycle late; pair read selects; bundle-only collision check; Booth multiplier: seeds 1 to 3 at -83.7 -96.6 -84.0 ps and 4.2 to 4.6% of gcells over the adjusted capacity; one shared write register instead: -152.0 -139.6 -149.5 ps; seed 1 routed
+2026-12-21,027-grade-signoff,4506314,signoff,22.8,0.0,5.3,0,0,19445,1 GHz grade routed from run 026's seed 1: 0 router violations; first sign-off 28 checks passed and clocks failed at 87.53 ps clock slew (TT); the clock ECO split four leaves; SIGNOFF PASS with 29 checks and --record; every own check passed; IR 2.85%; 132.0 mW; SLVT 22.3%; released levels' netlists and routed DEFs byte-equal to run 023's in a clean clone of 178ebc2

@@ -15,6 +15,22 @@ cgra_tile,setup_slack_ns,0.034375
 cgra_tile,synth_cells,54948
 cgra_tile,timed_endpoints,25418
 cgra_tile,wire_length_um,738900
+cgra_tile_1ghz,bench_ops_per_cycle,10.597
+cgra_tile_1ghz,bench_ops_per_cycle_chest,10.597
+cgra_tile_1ghz,bench_ops_per_cycle_fir,11.098
+cgra_tile_1ghz,bench_ops_per_cycle_sad,11
+cgra_tile_1ghz,cell_area_um2,9420.49
+cgra_tile_1ghz,core_area_um2,30728.3
+cgra_tile_1ghz,die_area_um2,30751
+cgra_tile_1ghz,excepted_endpoints,0
+cgra_tile_1ghz,exceptions,2
+cgra_tile_1ghz,hold_slack_ns,0.00527
+cgra_tile_1ghz,period_ns,1
+cgra_tile_1ghz,power_mw,131.998
+cgra_tile_1ghz,setup_slack_ns,0.022791
+cgra_tile_1ghz,synth_cells,58078
+cgra_tile_1ghz,timed_endpoints,29790
+cgra_tile_1ghz,wire_length_um,839072
 cgra_tile_eco,bench_ops_per_cycle,10.597
 cgra_tile_eco,bench_ops_per_cycle_chest,10.597
 cgra_tile_eco,bench_ops_per_cycle_fir,11.098
