@@ -729,7 +729,8 @@ The levers, in the order of what they buy:
    about 300 ps of 1,000. It costs 384 flops (12 macros of 32 bits) and two address
    registers a macro.
 2. *Floorplan.* The top-row context macros stand in pairs at the ends of their
-   tier and the four slots share the channel between them, with the central file
+   tier (x 49.4 and 61.8 um facing east, 138.3 and 150.6 um facing west, y 94 to
+   136 um) and the four slots share the channel between them, with the central file
    where placement puts it. At 900 MHz this gained 59 ps on the loop at global
    route and lost on the context read, which the early read removes.
 3. *Loop.* Eleven of the loop's twenty stages are SLVT already, so the nine LVT

@@ -118,8 +118,11 @@ The split leaves moved the flops of each half by a few ps against their
 neighbours, and hold lost 11 ps, at a scan link between two operand registers of
 slot 1 in the flow's own timing. It still passes with 5.3 ps at FF after the 8 ps
 uncertainty. The grade's IR drop, with the macro power scaled to 1 GHz, is 2.85%
-(17.9 mV); on the second revision's routed layout, whose grid is the same, the same
-check read 2.77% before the grade was placed, so M8 and M9 were left as they are.
+(17.9 mV). Sign-off's ``ir`` could not judge the grid from the floorplan on: on a
+placed DEF of the grade (``--only ir -D layout=...place.def``) it stopped with
+"extraction found no routed net". The same check on the second revision's routed
+layout, whose grid is the grade's, with the grade's macro power, read 2.77% before
+the grade was routed, so M8 and M9 were left as they are.
 
 Released levels
 ---------------
@@ -140,3 +143,21 @@ metal fix. All eight files equal run 023's sums in ``runs/release-1.2.sha256``::
 
 Their sign-off was not run again: their layouts are run 023's byte for byte, where
 each read SIGNOFF PASS with ``--record`` and ``--release``.
+
+Release run
+-----------
+
+With the record committed, ``signoff run signoff/cgra_tile_1ghz.toml --release``
+(-j 8, 37 minutes) read::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cgra_tile_1ghz: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The grade from a clean clone
+----------------------------
+
+The same clean clone, at commit 9d8bfbf, built the grade from its RTL to the final
+stage with an empty grade folder (``make grade-final``, 17 minutes 36 seconds). Every stage's
+DEF equals the one signed off above: synthesis, floorplan, global placement,
+placement, global route, route, clock ECO and the final DEF (sha256 fcd68181...
+for the last two). Sign-off was not run on the clone's copy.

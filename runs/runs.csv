@@ -27,3 +27,4 @@ date,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 2026-12-21,025-mfix-changed-registers,2c5bead,plan,,,,,,,the metal fix's changed registers by equivalence (6 in 36 s) against the random-word simulation (5; ID bit 8 missed); the plan's edits byte-equal to release 1.2's
 2026-12-21,026-grade-levers,390ff58,grt,-83.7,-8597.6,10.0,0.0421,,,1 GHz grade with the forwarding one cycle late; pair read selects; bundle-only collision check; Booth multiplier: seeds 1 to 3 at -83.7 -96.6 -84.0 ps and 4.2 to 4.6% of gcells over the adjusted capacity; one shared write register instead: -152.0 -139.6 -149.5 ps; seed 1 routed
 2026-12-21,027-grade-signoff,4506314,signoff,22.8,0.0,5.3,0,0,19445,1 GHz grade routed from run 026's seed 1: 0 router violations; first sign-off 28 checks passed and clocks failed at 87.53 ps clock slew (TT); the clock ECO split four leaves; SIGNOFF PASS with 29 checks and --record; every own check passed; IR 2.85%; 132.0 mW; SLVT 22.3%; released levels' netlists and routed DEFs byte-equal to run 023's in a clean clone of 178ebc2
+2026-12-21,027-grade-signoff-release,9d8bfbf,signoff release,22.8,0.0,5.3,0,0,19445,signoff run --release on run 027's layout after the record: SIGNOFF PASS with 30 checks and every figure equal to the record; a clean clone of 9d8bfbf builds the grade's final DEF byte-equal
