@@ -736,7 +736,9 @@ The levers, in the order of what they buy:
 3. *Loop.* Eleven of the loop's twenty stages are SLVT already, so the nine LVT
    stages give about 70 ps at most, and are spent first on the loop, the
    multiplier and the port paths. The loop starts and ends in one register group, so
-   useful skew cannot help it.
+   useful skew cannot help it, and the tree is built balanced with no useful skew
+   anywhere. A same-slot bypass and a merged select were held in reserve and not
+   built, because the routed loop closed without them (+18.2 ps, run 027).
 4. *Multiplier.* A radix-4 Booth multiplier compresses its eight partial products
    and a correction row in carry-save form in E, adds only the low 8 bits there,
    and registers their carry with the upper 24 bits of sum and carry. E2 adds those

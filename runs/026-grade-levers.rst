@@ -69,8 +69,10 @@ reported 0 edges short of real tracks.
 Result
 ------
 
-Variant 3 is the grade's RTL. Seed 1 (-83.7 ps, TNS -8.6 ns) went on to detailed
-routing (run 027). What is left needs the D stage restructured (the central file's
+Variant 3 is the grade's RTL. Setup was not nearly met at global route, but three
+attempts (the floorplan with and without the early read, columns, and these four
+changes) had left it 84 ps short, so the plan's fallback applied and the best
+placement, seed 1 (-83.7 ps, TNS -8.6 ns), went on to detailed routing (run 027). What is left needs the D stage restructured (the central file's
 read selects decoded a cycle ahead of the read) or a floorplan that brings the
 file into the top tier, which the outline does not leave room for (run 013); neither
 was tried in this release.
