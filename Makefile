@@ -74,7 +74,7 @@ GPL_OUT := $(BUILD)/gpl/gpl.odb
 gpl: $(GPL_OUT)
 
 $(BUILD)/gpl/inputs.sha256: $(SCAN_OUT) FORCE
-	@$(STAMP) $@ $(SCAN_OUT) $(SDC_FUNC) flow/gpl.tcl flow/stitch.tcl flow/stitch.py flow/spares.tcl flow/spares.py flow/spare_avoid.tsv \
+	@$(STAMP) $@ $(SCAN_OUT) $(SDC_FUNC) flow/gpl.tcl flow/stitch.tcl flow/stitch.py flow/spares.tcl flow/spares.py $(SPARES_AVOID) \
 	    flow/read_views.tcl flow/read_constraints.tcl $(SDC_SHIFT) \
 	    -- "$(PLACE_DENSITY) $(PLACE_SEED) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER)"
 
@@ -174,6 +174,11 @@ $(FINAL_PICTURE): $(FINAL_OUT) flow/picture.tcl
 # floorplan targets of the placed design
 check-floorplan: $(PLACE_OUT)
 	python3 scripts/check_floorplan.py $(BUILD)/place/place.def
+
+# utilization of the synthesized cells in the outline, by which the outline is set at RTL freeze
+.PHONY: check-outline
+check-outline: $(FLOORPLAN_OUT)
+	python3 scripts/check_floorplan.py $(BUILD)/floorplan/floorplan.def
 
 # The check must refuse a layout with a cell in the keep-out, a macro turned by
 # 90 degrees and a pin on the wrong edge.
@@ -375,6 +380,7 @@ include flow/masks.mk
 include flow/mutants_lost.mk
 include flow/diff.mk
 include flow/grade.mk
+include flow/r1.mk
 include flow/units.mk
 
 clean-flow:

@@ -68,22 +68,25 @@ early-1ghz: grade-early
 views-1ghz: grade-views
 views-1ghz-commit: grade-views-commit
 
-# release 1.2 kept
-# The released levels must synthesize and route to the files of run 023. CI
-# checks the two netlists, and a clean build of all three levels the DEFs too.
-RELEASED_SUMS := runs/release-1.2.sha256
+# released levels kept
+# The released levels must synthesize and route to the files of their release
+# runs: run 023 for the three 900 MHz levels, run 027 for the grade. CI checks the
+# netlists, and a clean build of all four levels the DEFs too.
+RELEASED_SUMS := runs/release-1.2.sha256 runs/release-1.3.sha256
 .PHONY: check-released-synth check-released check-released-bad
 
 check-released-synth: $(SYNTH_OUT) $(MFIX_SYNTH)
-	grep -v '^#' $(RELEASED_SUMS) | grep '/synth/' | sha256sum --strict -c -
+	$(MAKE) --no-print-directory grade-synth
+	grep -hv '^#' $(RELEASED_SUMS) | grep '/synth/' | sha256sum --strict -c -
 
 check-released: $(SYNTH_OUT) $(MFIX_SYNTH) $(FINAL_OUT) $(ECO_FINAL) $(MFIX_FINAL)
-	grep -v '^#' $(RELEASED_SUMS) | sha256sum --strict -c -
+	$(MAKE) --no-print-directory grade-final
+	grep -hv '^#' $(RELEASED_SUMS) | sha256sum --strict -c -
 
 # A list in which the base's netlist has another sum must be refused.
 check-released-bad: $(SYNTH_OUT)
 	@mkdir -p $(CHECK_DIR)
-	grep '^[0-9a-f]* *build/cgra_tile/synth/' $(RELEASED_SUMS) | sed 's/^./0/;s/^00/11/' > $(CHECK_DIR)/released_bad.sha256
+	grep -h '^[0-9a-f]* *build/cgra_tile/synth/' $(RELEASED_SUMS) | sed 's/^./0/;s/^00/11/' > $(CHECK_DIR)/released_bad.sha256
 	! sha256sum --strict -c $(CHECK_DIR)/released_bad.sha256 > $(CHECK_DIR)/released_bad.txt 2>&1
 	grep -q "FAILED" $(CHECK_DIR)/released_bad.txt
 

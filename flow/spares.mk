@@ -6,7 +6,6 @@
 SPARES_DEF   ?= $(BUILD)/final/$(DESIGN_TOP).def
 SPARES_DIR   ?= $(CHECK_DIR)
 SPARES_REACH ?= 20
-SPARES_AVOID := flow/spare_avoid.tsv
 spare_list    = python3 scripts/spare_list.py $(1) --lef $(SC_LEFS) $(MACRO_LEFS) --avoid $(SPARES_AVOID) \
                 --reach $(SPARES_REACH) --keepout $(KEEPOUT_SIZE) --halo $(MACRO_HALO)
 

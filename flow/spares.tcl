@@ -69,7 +69,7 @@ close $handle
 set core [$spare_block getCoreArea]
 set site [[lindex [$spare_block getRows] 0] getSite]
 exec python3 flow/spares.py --rows $spare_dir/rows.tsv --obstacles $spare_dir/obstacles.tsv \
-    --avoid flow/spare_avoid.tsv --cells $spare_dir/cells.tsv --widths $spare_dir/widths.tsv \
+    --avoid $::env(SPARES_AVOID) --cells $spare_dir/cells.tsv --widths $spare_dir/widths.tsv \
     --core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] --site [um [$site getWidth]] \
     --report $spare_dir/report.tsv > $spare_dir/plan.tsv 2>@stderr
 

@@ -5,13 +5,18 @@
 `define CGRA_METAL_REV 0
 `endif
 
+// Array rows, from the level's design file
+`ifndef CGRA_ARRAY_ROWS
+`define CGRA_ARRAY_ROWS 2
+`endif
+
 // Speed grade, from the level's design file: 0 for 900 MHz, 1 for the 1 GHz grade
 `ifndef CGRA_SPEED_GRADE
 `define CGRA_SPEED_GRADE 0
 `endif
 
 module cgra_tile #(
-  parameter int ARRAY_ROWS = 2,
+  parameter int ARRAY_ROWS = `CGRA_ARRAY_ROWS,
   parameter int METAL_REV = `CGRA_METAL_REV,
   parameter int SPEED_GRADE = `CGRA_SPEED_GRADE
 ) (
