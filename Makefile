@@ -53,8 +53,8 @@ floorplan: $(FLOORPLAN_OUT)
 
 $(BUILD)/floorplan/inputs.sha256: $(SYNTH_OUT) FORCE
 	@$(STAMP) $@ $(SYNTH_OUT) $(SDC_FUNC) flow/floorplan.tcl flow/read_views.tcl flow/read_constraints.tcl flow/macros.py flow/pins.py \
-	    $(PIN_ORDER) flow/pdn.tcl -- "$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(WEST_CHANNEL) $(TOP_ROW_PLAN)" \
-	    "$(KEEPOUT_SIZE) $(KEEPOUT_LAYERS) $(RDP_REGION_WIDTH) $(REGION_DENSITY) $(TAP_CELL) $(TAP_DISTANCE)"
+	    $(PIN_ORDER) flow/pdn.tcl -- "$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(WEST_CHANNEL) $(TOP_ROW_PLAN) $(TOP_ROW_ALIGN)" \
+	    "$(KEEPOUT_SIZE) $(KEEPOUT_LAYERS) $(RDP_REGION_WIDTH) $(REGION_DENSITY) $(TAP_CELL) $(TAP_DISTANCE)" "$(CENTRAL_FILE_BOX)"
 
 $(FLOORPLAN_OUT): $(BUILD)/floorplan/inputs.sha256
 	NETLIST=$(SYNTH_OUT) STAGE_DIR=$(BUILD)/floorplan $(PNR_RUN) flow/floorplan.tcl 2>&1 | tee $(BUILD)/floorplan/log.txt

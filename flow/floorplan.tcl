@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 }
 close $macro_list
 exec python3 flow/macros.py $out/macros.tsv --core {*}$core_um --halo $::env(MACRO_HALO) \
-    --keepout $::env(KEEPOUT_SIZE) --west-channel $::env(WEST_CHANNEL) --top-row $::env(TOP_ROW_PLAN) > $out/macros.tcl 2>@stderr
+    --keepout $::env(KEEPOUT_SIZE) --west-channel $::env(WEST_CHANNEL) --top-row $::env(TOP_ROW_PLAN) --top-row-align $::env(TOP_ROW_ALIGN) > $out/macros.tcl 2>@stderr
 source $out/macros.tcl
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
 foreach inst [$block getInsts] {
@@ -148,6 +148,21 @@ for {set row 1} {[$block findInst "g_row\\\[$row\\\].g_col\\\[0\\\].u_ctx.u_ram"
         add_region $block unit_${row}_$column \
             [list $west $bottom [expr {$west + [region_area $cells $dbu] / ($top - $bottom)}] $top] $cells
     }
+}
+
+# central-file region
+# A level may give the central file's registers a box (um) beside the top row's
+# slots, which are its only readers and writers. The box must hold them at
+# REGION_DENSITY, because the placer lets no other cell in.
+if {[info exists ::env(CENTRAL_FILE_BOX)] && $::env(CENTRAL_FILE_BOX) ne ""} {
+    set box [lmap value $::env(CENTRAL_FILE_BOX) { expr {$value * $dbu} }]
+    set cells [named_cells $block "u_crf."]
+    set needed [region_area $cells $dbu]
+    set given [expr {([lindex $box 2] - [lindex $box 0]) * ([lindex $box 3] - [lindex $box 1])}]
+    if {$given < $needed} {
+        error "central-file box of [format %.0f [expr {$given / $dbu / $dbu}]] um2 is smaller than the [format %.0f [expr {$needed / $dbu / $dbu}]] um2 its registers need"
+    }
+    add_region $block central_file $box $cells
 }
 
 # taps

@@ -41,11 +41,36 @@ clock-eco: $(CLOCK_ECO_OUT)
 
 $(BUILD)/clock_eco/inputs.sha256: $(ROUTE_OUT) FORCE
 	@$(STAMP) $@ $(ROUTE_OUT) $(SDC_FUNC) flow/clock_eco.tcl flow/read_constraints.tcl $(LAYOUT_HOOKS) \
-	    -- "$(CLOCK_ECO_SLEW) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_TIME_LIMIT) $(FILL_CELLS) $(RCX_RULES)"
+	    scripts/corner_slack.tcl scripts/stage_floor.py -- "$(CLOCK_ECO_SETUP_FLOOR) $(CLOCK_ECO_HOLD_FLOOR)" "$(CLOCK_ECO_SLEW) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_TIME_LIMIT) $(FILL_CELLS) $(RCX_RULES)"
 
 $(CLOCK_ECO_OUT): $(BUILD)/clock_eco/inputs.sha256
 	CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) CLOCK_ECO_SPLIT=1 STAGE_IN=$(ROUTE_OUT) STAGE_DIR=$(BUILD)/clock_eco \
 	    $(PNR_RUN) flow/clock_eco.tcl 2>&1 | tee $(BUILD)/clock_eco/log.txt
+	$(call clock_eco_slack,$(BUILD)/clock_eco,$(ROUTE_OUT),$(BUILD)/clock_eco/before.spef,$@,$(BUILD)/clock_eco/after.spef)
+
+# The stage moves clock arrival, so it reads setup at SS and hold at FF on the
+# extracted layout before and after itself, one corner a session, and stops when
+# either falls below its floor: setup below 0, or hold below 4 ps, which keeps
+# the 4 to 6 ps that hold reads worse when the SoC times the tile flat.
+CLOCK_ECO_SETUP_FLOOR := 0
+CLOCK_ECO_HOLD_FLOOR  := 4
+define clock_eco_slack
+for corner in slow fast; do \
+    SLACK_CORNER=$$corner SLACK_DB=$(2) SLACK_SPEF=$(3) SLACK_OUT=$(1)/before_$$corner.rpt \
+        $(PNR_RUN) scripts/corner_slack.tcl > $(1)/before_$$corner.log 2>&1 || exit 1; \
+    SLACK_CORNER=$$corner SLACK_DB=$(4) SLACK_SPEF=$(5) SLACK_OUT=$(1)/after_$$corner.rpt \
+        $(PNR_RUN) scripts/corner_slack.tcl > $(1)/after_$$corner.log 2>&1 || exit 1; \
+done
+python3 scripts/stage_floor.py --dir $(1) --setup-floor $(CLOCK_ECO_SETUP_FLOOR) --hold-floor $(CLOCK_ECO_HOLD_FLOOR) \
+    | tee $(1)/slack.txt
+endef
+
+# A hold floor above what the stage left must stop it.
+.PHONY: clock-eco-floor-bad
+clock-eco-floor-bad: $(CLOCK_ECO_OUT)
+	! python3 scripts/stage_floor.py --dir $(BUILD)/clock_eco --setup-floor $(CLOCK_ECO_SETUP_FLOOR) --hold-floor 10 \
+	    > $(BUILD)/clock_eco/floor_bad.txt 2>&1
+	grep "hold at FF .* is below the floor of 10.0 ps" $(BUILD)/clock_eco/floor_bad.txt
 
 # With no leaf split, the routed layout's late sinks must stop the stage.
 .PHONY: clock-eco-bad

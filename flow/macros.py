@@ -52,6 +52,7 @@ def main():
     parser.add_argument("--keepout", type=float, required=True)
     parser.add_argument("--west-channel", type=float, required=True)
     parser.add_argument("--top-row", choices=["columns", "pairs"], default="columns")
+    parser.add_argument("--top-row-align", choices=["bottom", "middle", "top"], default="bottom")
     args = parser.parse_args()
 
     macros = read_macros(args.macro_list)
@@ -103,7 +104,12 @@ def main():
 
     # top row
     # The instruction pair covers the west end of this tier, so the top-row units
-    # share the width east of it.
+    # share the width east of it. A tier taller than its macros can stand them at
+    # its foot, its middle or its head, which moves the free band between the tiers.
+    if y + height(top[0]) + halo > bank_floor:
+        sys.exit(f"macros.py: the top-row tier is {bank_floor - y:.2f} um high, too low for its context macros")
+    spare = bank_floor - halo - height(top[0]) - y
+    y += {"bottom": 0.0, "middle": spare / 2, "top": spare}[args.top_row_align]
     imem_floor = north_y - height(imem[0]) - halo
     top_west = west + width(imem[0]) + width(imem[1]) + 4 * halo if y + height(top[0]) > imem_floor else west
     top_column = (x1 - top_west) / COLUMNS

@@ -79,3 +79,11 @@ family-paths-bad:
 	rm -rf $(FAMILY_DIR)_bad && cp -r $(FAMILY_DIR) $(FAMILY_DIR)_bad && : > $(FAMILY_DIR)_bad/masters.tsv
 	! python3 scripts/family_paths.py $(FAMILY_DIR)_bad --title bad > $(FAMILY_DIR)_bad.log 2>&1
 	grep -q "no master for" $(FAMILY_DIR)_bad.log
+
+# a global route judged: each family's worst path, the gcells over capacity and
+# where the central file and the slots were placed
+.PHONY: grt-judge
+grt-judge:
+	$(MAKE) --no-print-directory family-paths LOOP_STAGE=grt
+	$(MAKE) --no-print-directory picture-congestion
+	python3 scripts/unit_box.py $(BUILD)/grt/grt.def --level $(notdir $(BUILD)) | tee $(PICTURE_DIR)/unit_box.tsv

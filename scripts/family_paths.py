@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-FAMILIES = ["loop", "multiply_e", "multiply_e2", "context_top", "context_array", "port_in", "port_out", "worst"]
+FAMILIES = ["loop", "multiply_e", "multiply_e2", "context_top", "context_array", "closure", "port_in", "port_out", "worst"]
 FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
 
 

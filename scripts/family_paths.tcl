@@ -56,6 +56,12 @@ set slot_registers [lmap cell [registers "g_top\\\[*\\\].u_fu.*"] {
 set multiplier [registers "g_top\\\[*\\\].u_fu.u_mul*" "g_top\\\[*\\\].u_fu.g_booth.u_mul*"]
 set top_context [get_cells "g_top\\\[*\\\].u_ctx.*"]
 set row_context [get_cells "g_row\\\[*\\\].g_col\\\[*\\\].u_ctx.*"]
+# The closure runs from the lowest array row's outputs to the top row's operands.
+set bottom_row 1
+while {[llength [get_cells -quiet "g_row\\\[[expr {$bottom_row + 1}]\\\].g_col\\\[0\\\].u_fu.*"]] > 0} {
+    incr bottom_row
+}
+set bottom_outputs [registers "g_row\\\[$bottom_row\\\].g_col\\\[*\\\].u_fu.out*"]
 set bt_inputs [get_ports bt_*]
 set bt_inputs [lmap port $bt_inputs { expr {[get_property $port direction] eq "input" ? $port : [continue]} }]
 set bt_outputs [get_ports bt_*]
@@ -68,6 +74,7 @@ set families [list \
     multiply_e2    [list -from $multiplier] \
     context_top    [list -from $top_context] \
     context_array  [list -from $row_context] \
+    closure        [list -from $bottom_outputs -to $operands] \
     port_in        [list -from $bt_inputs] \
     port_out       [list -to $bt_outputs] \
     worst          [list]]
