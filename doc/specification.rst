@@ -809,6 +809,158 @@ bundle only in VLIW mode, decodes the bundle word alone, which keeps the context
 off the path to the fetch stage. A differential simulation of the grade against the
 released function checks these cases port by port (verification notes).
 
+The one-row derivative
+----------------------
+
+The fifth level, ``cgra_tile_r1``, is the tile for the SoC family's lower-cost
+baseband member. It has one array row, the bottom of the range that the sizing
+parameter accepts, so it has eight units and eight context macros (14 SRAMs in
+all). Everything that the SoC sees follows what has shipped:
+
+==============================  ===================================================
+item                            value
+==============================  ===================================================
+array rows                      1 (``ARRAY_ROWS``, from the define
+                                ``CGRA_ARRAY_ROWS`` of ``design_r1.json``)
+function                        the metal-fix revision's (``METAL_REV`` = 1) at one
+                                row; ID 0x4347_0101
+core clock, divided clock       1111 ps and 2222 ps in ``func``, 10 ns in ``shift``
+uncertainty, derate             33 ps setup, 8 ps hold; 5% OCV, 10% on the SRAMs
+block-transfer ports            578 ps (52%, the second revision's budget)
+AXI4-Lite ports                 1,000 ps on ``clk_axi``
+``done``, ``irq``               390 ps
+other functional ports          445 ps; every port 4.0 ns in ``shift``
+pins and pin order              the second revision's: write channel north in the
+                                router's order, read channel on the south half of
+                                the east edge, AXI4-Lite, status and clock west,
+                                scan south
+keep-out                        24 x 24 um at the north-east corner
+ALU loop, load-to-use           one cycle, 5 cycles at most
+clock tree                      skew 80 ps, insertion 350 ps (``clk``) and
+                                420 ps (``clk_axi``)
+SLVT share                      28% of cells at most
+IR drop                         3% per rail at SS, 2.5 mW per context macro and
+                                5 mW per other macro
+throughput floor                6.4 operations per cycle (3.2 x 2)
+outline                         near-square (aspect 1.0 to 1.2), set at the level's
+                                RTL freeze from 46%; at most 26,500 um2
+==============================  ===================================================
+
+The RTL was written for any row count, and ``ARRAY_ROWS`` now takes its default
+from the define ``CGRA_ARRAY_ROWS`` (2 when no design file gives it), as
+``METAL_REV`` does from ``CGRA_METAL_REV``. That hook is the only RTL change of the
+level, and the four released levels synthesize to their release netlists with it
+(``make check-released-synth``). The ID register carries the row count, so the
+level's testbench catches a netlist built with two rows. The level's flow settings
+(design file, outline, pin order, constraints, macro alignment, seed, spare list) are read only by ``flow/r1.mk``.
+
+Context words of units that are not built keep the released map: a block-transfer
+write to pairs 4 to 7 (units 8 to 15) is ignored and a read returns 0. A write beat
+into the context range stalls a running tile for one cycle whether or not its row is
+built, because the stall is decided from the address range alone, so ``STALLS`` and
+``CYCLES`` count that cycle as they count any other stall (interface, Meeting other
+traffic).
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at one row gives 44,380 cells, 14 of them SRAMs, and 5,773 um2 of
+standard cells. With the taps of the outline, ``make r1-check-outline`` counts
+6,115 um2, and at 46% that asks for 13,295 um2 of free core. The 14 macros with their
+2 um halos take 11,954 um2 and the keep-out 576 um2, so the core is about
+25,825 um2.
+
+The width is fixed by the north tier. The released macro script puts an 8 um
+channel on the west, the two instruction macros and the four banks (108.3 um with
+the halos between pairs), three channels of at least 6 um and the 24 um keep-out in
+one row, which needs 158.3 um; every narrower tile fails the script. A width of
+about 156 um or more keeps the fourth column of ground bumps (below). We take 160 um,
+which leaves 6.54 um channels in the north tier, and the height that gives 46%:
+
+==========================  ====================================================
+item                        value (um, from the south-west corner)
+==========================  ====================================================
+die                         160 x 161.5 (25,840 um2, aspect 1.01), 46.0% at
+                            freeze
+instruction macros          x 8 to 45, y 75.5 to 159.5 (two, side by side)
+scratchpad banks            y 117.5 to 159.5, east of the instruction macros
+top-row context macros      y 71.5 to 113.5, one at each slot's west side
+row 1 context macros        y 2 to 44
+keep-out                    x 136 to 160, y 137.5 to 161.5
+read-channel registers      a 4 um strip on the south half of the east edge
+central-file registers      where placement puts them (run 028: x 1 to 78,
+                            y 19 to 73, beside slot 0)
+==========================  ====================================================
+
+Floorplan
+~~~~~~~~~
+
+The released tiers lose the bottom row, so the bank tier, the top row and row 1
+take 138 of the 161.5 um and leave a taller top tier (67.5 um for 42 um of macros).
+The top row keeps one context macro per column at its unit's side, as in the base:
+the grade's pairs paid only with the early context read, which this level does not
+have.
+
+Where the top-row macros stand in their tier decides where the band of free rows
+lies. At the foot of the tier (the released script's place) the band lies under
+the banks, away from the file's readers, and global route read the worst path
+-62 to -65 ps over two seeds; the third did not route. At the head of the tier the
+band lies between the two macro tiers, where the file, the slots' operand
+registers and the array row meet, and the same seeds read +5.3 and +7.1 ps
+(run 028). The level therefore stands the top-row macros at the head of the tier
+(``TOP_ROW_ALIGN = top``).
+
+The central file goes where placement puts it. In two seeds of three that was west
+of the first column, under the instruction macros and between the two macro tiers,
+beside slot 0 and 40 to 90 um from slots 1 to 3; in the third it went to the
+south-east quarter, as in the grade, and the top row's context read lost 40 ps. A box
+for its registers where the good seeds had put them held the file there in every
+seed, but packed its 1,024 registers into 790 um2 while their read logic spread round
+them, and the file's own read paths lost 30 to 130 ps. A box in the band under the
+banks, nearer the slots on paper, took the rows where the slots' operand registers
+stand and cost 124 ps. The level therefore routes the seed that placed the file west
+(seed 2), and each run record states the file's placed box.
+
+The grid and the bumps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's. Counted by ``scripts/power_sources.py``'s rule on the
+lattice that the integration notes assume, the 160 x 161.5 um tile has four VDD
+columns (x 7.0, 50.2, 93.4 and 136.6 um) and four VSS columns (x 25.6, 68.8, 112.0
+and 155.2 um), each with three bumps: 12 VDD and 12 VSS bumps against 16 and 12 on
+the base. The VDD row at y = 175 falls off the tile, so the north tier's macros are
+fed from the row at y = 125. At about 96 mW (four context macros and a row of cells
+fewer than the base's 117 mW) each bump carries about 8 mW against 7.3 mW (VDD) and
+9.7 mW (VSS) on the base, so both drops should come out near 2%.
+
+Timing families at 1111 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 30 um shorter, so every family was expected to gain a little on the base.
+The worst path of each family at the slow corner (``make family-paths``) on the
+base's routed layout (release 1.2), and on this level at global route and routed:
+
+================================  ============  ============  ============  ============
+family                            base, routed  estimate at   one row,      one row,
+                                  (ps)          one row (ps)  global route  routed
+                                                              (run 028)     (run 029)
+================================  ============  ============  ============  ============
+top-row context read to operand   +21.5         +20 to +40    +14.9         +20.9
+array-row context read to unit    +41.7         +40           +8.2          +21.2
+ALU loop, opa to opb              +45.6         +45           +11.7         +38.0
+multiply, E                       +22.5         +22           +14.3         +22.8
+multiply, E2 (through bypass)     +52.2         +52           +34.4         +54.1
+array closure, row 1 to top row   +136.8        +150          +149.8        +145.4
+block-transfer input at 578 ps    +87.1 (445)   +50           +62.1         +58.2
+================================  ============  ============  ============  ============
+
+The context reads did not gain: the top row's stayed at the base's figure, and the
+array row's is 20 ps worse. Its worst path (column 3's macro to a local-file entry,
+20 um) has 19 ps of wire against the base's 22 and 1,004 ps of cells against 977, so
+the difference lies in the cells that repair left on it, not in the floorplan.
+The one family that changes in kind is the closure: the top row's operand muxes read
+the bottom row's outputs, which now come from row 1, one tier away instead of two.
+
 Loop set and throughput
 -----------------------
 
@@ -920,3 +1072,144 @@ offset  units               operation
 ======  ==================  =====================================================
 
 The loads of step ``k + 10`` must not share a bank with the store of step ``k``.
+
+Loop set at one row
+-------------------
+
+The fifth level, ``cgra_tile_r1``, has ``ARRAY_ROWS = 1``: the top row and one array
+row of four units, eight units in all, with the function of the metal-fix revision.
+Row 1 is then the bottom row, so the top row's registers r28 to r31 read row 1 in
+array mode, and a program written for two rows does not run unchanged. The floor is
+6.4 operations per cycle. The three loops are scheduled again for eight units by
+``model/kernels/*_r1.py`` on the same data as at two rows, and
+``python3 model/gen_cases.py`` writes their cases, like every other case at one row,
+to ``tests/cases_r1/``. Notation and offsets are as in "Loop set and throughput".
+
+Every unit executes at most one operation per step. Eight units therefore cap any loop
+at 8.0 operations per cycle before the prologue, the epilogue and the three cycles ahead
+of the first step are counted. A loop of ``w`` operations per output therefore needs
+at least ``w / 8`` steps per output. The complex FIR has 23 operations per output at
+two rows and so needs at least 2.875 steps, which means 3 whole steps. At 4 steps it
+would give 23 / 4 = 5.75 before its edges and about 5.4 after them, under the floor.
+
+==========  ==============  ==============  =====  ======  =====  ======  =========
+loop        steps per       operations per  units  paper   OPS    CYCLES  OPS/CYCLE
+            output          output                 figure
+==========  ==============  ==============  =====  ======  =====  ======  =========
+sad         1.75 (4 in 7)   12              8      6.86    1547   235     6.58
+fir         3               22              8      7.33    5633   785     7.18
+chest       3               20              8      6.67    5118   787     6.50
+==========  ==============  ==============  =====  ======  =====  ======  =========
+
+The paper figure is the operations per output over the steps per output, so fir uses
+22 of its 24 unit-steps, chest 20 of 24 and sad 48 of 56. OPS, CYCLES and OPS/CYCLE
+are the reference model's counters for the generated cases, none of which stalls. The
+workload's figure, the lowest of the three, is 6.50 in the model. As at two rows the
+prologues of fir and chest build the rounding and ``CLIP`` constants in the local files
+with six operations each.
+
+Two rules shape the top row. A slot that multiplies in step ``k`` must not execute an
+ALU operation in step ``k + 1``, and a slot that loads in step ``k`` must not execute one
+in step ``k + 3``, because each pair would write in the same cycle. And a product
+reaches row 1 only through its slot's W register, which the slot's next write
+replaces, so a row-1 unit reads a product two steps after the multiply, or later while
+the slot does not write again.
+
+Complex FIR, two taps (3 steps per sample)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Iteration ``m`` makes the first tap's products of ``x[m]`` for ``y[m]`` and the second
+tap's products of ``x[m]`` for ``y[m+1]``. The top row computes a + b itself, so the
+pass that took it to the bottom row at two rows is gone and an output takes 22
+operations. Every register is read before the next iteration's write becomes visible,
+and nothing rotates. The kernel is three contexts.
+
+======  ==================  =====================================================
+offset  units               operation
+======  ==================  =====================================================
+0       T0                  load ``x[m]``
+4       T0                  ``HADD`` (a + b)
+5       T1, T2, T3          second tap's three products
+6       T1, T2, T3          first tap's three products
+7       A1, A2              second tap's real and imaginary parts Q(m)
+8       A0, A3              first tap's c(a + b) plus Q(m - 1), capturing Q(m)
+9       A0, A3              real and imaginary parts of ``y[m]``
+10      A0, A3              round
+11-12   A1, A2              shift right by 15, saturate (``CLIP``)
+14      T0                  ``PACKL`` of r29 and r30
+16      T1                  ``SWA``
+======  ==================  =====================================================
+
+The second tap's products are visible in row 1 at offset 7 only, the first tap's at 8
+and 9. T1 to T3 only multiply and store, and T0 loads and does both ALU operations.
+The loads fall in steps ``3j``, the stores in steps ``3j + 1`` and their merged writes in
+cycles without a bank request. The buffers may therefore lie anywhere.
+
+Channel estimation (3 steps per subcarrier)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An estimate takes 15 operations and a smoothed output 5 more. The smoothing is added
+up as ``(2 H[k] + H[k-1]) + H[k+1]`` in A1, which keeps ``H`` of two subcarriers in
+local entries ``k mod 2`` (captured from A2 at offset 12) and the partial sum in a
+third. The kernel is six contexts.
+
+======  ==================  =====================================================
+offset  units               operation
+======  ==================  =====================================================
+0       T0, T1              load ``Y[k]`` and ``P[k]``
+4-5     T2, T3              the four products
+6       A0                  real combine (``ADD``)
+7-8     A0                  round, shift right by 15
+7       A3                  imaginary combine (``SUB``)
+8-9     A3                  round, shift right by 15
+9       A1                  saturate the real part
+10      A2                  saturate the imaginary part, keeping the real part
+11      A2                  ``PACKL`` gives ``H[k]``
+12      A2                  ``2 H[k]``
+13      A1                  ``2 H[k] + H[k-1]``, kept from offset 14
+17      A1                  plus ``H[k+1]``
+19      T0                  shift right by 2 (simd, r29)
+21      T3                  ``SWA``
+======  ==================  =====================================================
+
+The store of subcarrier ``k`` shares its step with the loads of ``k + 7``, which lie in
+banks two apart. The output therefore starts at word 521, one past a multiple of 8,
+which keeps every store off both loads' banks. Two captures at the edges have no
+operation to ride on and execute as ``PASS``.
+
+16x16 SAD against five candidates (4 reference words in 7 steps)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A period of 7 steps takes reference words ``k = 4q`` to ``4q + 3``. The top row makes
+the differences of candidates 1 to 4 from the file (current words in r8 to r15, modulo
+8, reference words in r16 to r19) and the unit under each slot adds them one step
+later into a local entry. A0 takes candidate 0 straight from T0's and T1's W
+registers when the two words arrive, and A1 adds it up. Offsets count from the
+period's first step, and ``w:m`` is word ``w`` of the period against candidate ``m``.
+
+======  ==================  =====================================================
+offset  units               operation
+======  ==================  =====================================================
+0-6     T0, T1              load ``c[k]`` and ``r[k]`` at 0, 2, 3 and 6
+4-10    A0                  candidate 0 of words 0 to 3 at 4, 6, 7 and 10
+5-11    A1                  candidate 0's sum, one step after A0
+4-10    T2                  0:1, 0:3, 1:1, 1:3, 2:1, 2:3, 3:1
+5-11    T3                  0:2, 0:4, 1:2, 1:4, 2:2, 2:4, 3:2
+11      T0                  3:4
+15      T1                  3:3
+5-16    A2, A3, A0, A1      the sums, one step after each difference
+======  ==================  =====================================================
+
+T2 and T3 carry seven differences a period. The fourth word's differences of
+candidates 3 and 4 go to T1 and T0 instead, and A1 and A0 keep a second sum that is
+added to A2's and A3's at the end. Each difference is thus summed by the unit under its
+slot, and candidate 0's by A0's right neighbour. The 8 idle unit-steps of a period are two in each of T0, T1, A0 and A1, and
+one of T0's and T1's comes three steps after a load, where no ALU operation may go.
+
+Period 0 loads its four words in steps 0 to 3, and every later period starts three
+steps early. The last period loads no current words. Its reference words are loaded
+before it into free load slots (``LW`` into registers of their own), and the
+differences of words 127 to 131 take the slots that the missing loads and the edge
+candidates leave. Two ``ADD`` join the split sums and five ``HADD`` in the top row
+take the lane sums into the file, the last in step 231 of 232. The five stores follow
+in VLIW mode.

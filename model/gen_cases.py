@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
-"""Writes the testbench's cases under tests/cases from the reference model."""
-# python3 model/gen_cases.py [NAME ...]   regenerates every case, or only those named
-# python3 model/gen_cases.py --check      regenerates into a scratch folder and fails if tests/cases differs
+"""Writes the testbench's cases under tests/cases (two array rows) and tests/cases_r1
+(one array row) from the reference model."""
+# python3 model/gen_cases.py [--rows N] [NAME ...]   regenerates every case, or only those named
+# python3 model/gen_cases.py --check                  regenerates into a scratch folder and fails if
+#                                                    tests/cases or tests/cases_r1 differs
 
 import argparse
 import filecmp
@@ -16,7 +18,7 @@ sys.path[:0] = [MODEL, ROOT]
 
 from tile import Tile, ProgramError  # noqa: E402
 
-ARRAY_ROWS = 2
+FOLDERS = {2: os.path.join("tests", "cases"), 1: os.path.join("tests", "cases_r1")}
 DIRECTED = ["vliw_alu", "vliw_hazard", "vliw_slots", "vliw_ports", "conflict", "stallq", "array_ops",
             "array_units", "array_funcs", "bt_late"]
 KERNELS = ["sad", "fir", "chest"]
@@ -30,8 +32,8 @@ class CaseError(Exception):
     pass
 
 
-def run_model(image, entry, max_cycles, seed=None):
-    tile = Tile(ARRAY_ROWS, seed=seed)
+def run_model(image, entry, max_cycles, rows, seed=None):
+    tile = Tile(rows, seed=seed)
     tile.load(image)
     try:
         result = tile.run(entry, max_cycles)
@@ -44,32 +46,35 @@ def run_model(image, entry, max_cycles, seed=None):
     return tile, result
 
 
-def build_case(name):
+def build_case(name, rows):
     if name in KERNELS:
+        # The one-row loops are scheduled afresh in modules of their own
+        module_name = name if rows == 2 else f"{name}_r{rows}"
         try:
-            module = importlib.import_module(f"kernels.{name}")
+            module = importlib.import_module(f"kernels.{module_name}")
         except ModuleNotFoundError as error:
-            raise CaseError(f"kernel module model/kernels/{name}.py is missing ({error})")
-        spec = module.build(tile_array_rows=ARRAY_ROWS)
+            raise CaseError(f"kernel module model/kernels/{module_name}.py is missing ({error})")
+        spec = module.build(tile_array_rows=rows)
         spec = dict(spec, expect=None, counters=None, flags=3, late=[])
     else:
-        spec = importlib.import_module(f"cases.{name}").build(array_rows=ARRAY_ROWS)
+        spec = importlib.import_module(f"cases.{name}").build(array_rows=rows)
         spec = dict(dict(late=[]), **spec, checks=[], flags=None)
     spec.setdefault("max_cycles", 20000)
     return spec
 
 
-def evaluate(name):
-    spec = build_case(name)
+def evaluate(name, rows):
+    spec = build_case(name, rows)
     image = list(spec["image"])
     late = list(spec["late"])
     entry = spec["entry"]
 
     # Late beats land before the first read of their address, so the model takes them at once
-    tile, result = run_model(image + late, entry, spec["max_cycles"])
+    tile, result = run_model(image + late, entry, spec["max_cycles"], rows)
 
     # The case must not depend on state that it does not load
-    other, other_result = run_model(image + late, entry, spec["max_cycles"], seed=SCRAMBLE_SEED)
+    other, other_result = run_model(image + late, entry, spec["max_cycles"], rows,
+                                     seed=SCRAMBLE_SEED)
     for key in ("cycles", "ops", "stalls", "total_cycles"):
         if result[key] != other_result[key]:
             raise CaseError(f"{key} depends on unloaded state")
@@ -134,18 +139,18 @@ def write_case(folder, image, late, checks, info):
             out.write(f"{value:08x}\n")
 
 
-def generate(names, target):
+def generate(names, target, rows):
     failed = False
     for name in names:
         try:
-            image, late, checks, info, result = evaluate(name)
-        except CaseError as error:
-            print(f"{name}: FAIL {error}", file=sys.stderr)
+            image, late, checks, info, result = evaluate(name, rows)
+        except (CaseError, ValueError) as error:
+            print(f"{FOLDERS[rows]}/{name}: FAIL {error}", file=sys.stderr)
             failed = True
             continue
         write_case(os.path.join(target, name), image, late, checks, info)
         figure = result["ops"] / result["cycles"] if result["cycles"] else 0.0
-        print(f"{name}: cycles {result['cycles']} ops {result['ops']} stalls {result['stalls']} "
+        print(f"{FOLDERS[rows]}/{name}: cycles {result['cycles']} ops {result['ops']} stalls {result['stalls']} "
               f"ops/cycle {figure:.2f} total {result['total_cycles']} checks {len(checks)}")
     return not failed
 
@@ -158,7 +163,8 @@ def same_tree(names, left, right):
         match, mismatch, errors = filecmp.cmpfiles(os.path.join(left, name), os.path.join(right, name),
                                                    files, shallow=False)
         if mismatch or errors:
-            print(f"{name}: differs in {', '.join(mismatch + errors)}", file=sys.stderr)
+            folder = os.path.relpath(os.path.join(right, name), ROOT)
+            print(f"{folder}: differs in {', '.join(mismatch + errors)}", file=sys.stderr)
             return False
     return True
 
@@ -166,24 +172,37 @@ def same_tree(names, left, right):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
-    parser.add_argument("--check", action="store_true", help="fail if tests/cases is out of date")
+    parser.add_argument("--rows", type=int, choices=sorted(FOLDERS), action="append",
+                        help="array rows of the cases to write (default: both folders)")
+    parser.add_argument("--check", action="store_true",
+                        help="fail if tests/cases or tests/cases_r1 is out of date")
     args = parser.parse_args()
-    cases = os.path.join(ROOT, "tests", "cases")
+    every = DIRECTED + KERNELS
+    row_counts = args.rows or sorted(FOLDERS, reverse=True)
 
     if args.check:
+        # Every folder is regenerated and compared, so one that is out of date never hides another
+        ok = True
         with tempfile.TemporaryDirectory() as scratch:
-            if not generate(DIRECTED + KERNELS, scratch):
-                return 1
-            if not same_tree(DIRECTED + KERNELS, scratch, cases):
-                print("tests/cases is out of date: run python3 model/gen_cases.py", file=sys.stderr)
-                return 1
-        return 0
+            for rows in row_counts:
+                target = os.path.join(scratch, f"rows{rows}")
+                folder = os.path.join(ROOT, FOLDERS[rows])
+                if not generate(every, target, rows):
+                    ok = False
+                elif not same_tree(every, target, folder):
+                    print(f"{FOLDERS[rows]} is out of date: run python3 model/gen_cases.py --rows {rows}",
+                          file=sys.stderr)
+                    ok = False
+        return 0 if ok else 1
 
-    names = args.names or DIRECTED + KERNELS
-    unknown = set(names) - set(DIRECTED + KERNELS)
+    names = args.names or every
+    unknown = set(names) - set(every)
     if unknown:
         parser.error("unknown case: " + ", ".join(sorted(unknown)))
-    return 0 if generate(names, cases) else 1
+    ok = True
+    for rows in row_counts:
+        ok = generate(names, os.path.join(ROOT, FOLDERS[rows]), rows) and ok
+    return 0 if ok else 1
 
 
 if __name__ == "__main__":

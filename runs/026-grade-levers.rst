@@ -59,9 +59,13 @@ stage:
 - the loop through the load return register (``r_rd``) and the bypass (-16 to
   -92 ps).
 
-The central file lies where placement puts it, between the array's macro columns
-1 and 2 (x 50 to 80 um), and the slots lie in the middle channel of the top tier,
-so each of these paths crosses 40 to 90 um twice. The gcells over the adjusted
+The central file lies where placement puts it. This record first put it between
+the array's macro columns 1 and 2 (x 50 to 80 um), which was read from no report and
+is wrong: on seed 1's placement its registers lie at x 97.5 to 155.6 and y 0.8 to
+72.4 um (middle 80%: x 101.1 to 154.4, y 7.6 to 66.2 um; ``scripts/unit_box.py``,
+release 1.4), in the south-east quarter beside and east of column 3, while the
+slots lie in the middle channel of the top tier (y 75 to 161 um), so each of these
+paths crosses 40 to 90 um twice. The gcells over the adjusted
 capacity rose to 4.2 to 4.6% of the die, over the array's macro columns 1 to 3,
 where the SRAMs leave M5 and up to the horizontal wires; the router still
 reported 0 edges short of real tracks.

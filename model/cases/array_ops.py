@@ -31,7 +31,7 @@ def unit(**fields):
 
 OFF = dict(en=0)
 
-# Row contexts by entry: [A0, A1, A2, A3], [B0, B1, B2, B3]
+# Row contexts by entry: [A0, A1, A2, A3], [B0, B1, B2, B3]; one row takes the first alone
 ROWS = {
     0: ([unit(srca=S_IMM, imm=imm, lwe=1, lwa=0) for imm in (5, -6, 7, -8)],
         [unit(func=F_OR, simd=1, srca=S_IMM, imm=imm, lwe=1, lwa=0, lws=1, csel=C_IMM)
@@ -123,14 +123,14 @@ def above_top(column, step):
     return loaded[0] if step == 4 else loaded[1]
 
 
-def expected_rows():
-    """Outputs of row 2 after every step."""
-    outputs = {1: [None] * 4, 2: [None] * 4}
-    local = {(row, column): [None] * 4 for row in (1, 2) for column in range(4)}
+def expected_rows(array_rows):
+    """Outputs of the bottom row after every step."""
+    outputs = {row: [None] * 4 for row in range(1, array_rows + 1)}
+    local = {(row, column): [None] * 4 for row in outputs for column in range(4)}
     history = []
     for step, entry in enumerate(SEQUENCE):
-        new = {1: list(outputs[1]), 2: list(outputs[2])}
-        for row in (1, 2):
+        new = {row: list(outputs[row]) for row in outputs}
+        for row in outputs:
             for column in range(4):
                 fields = ROWS[entry][row - 1][column]
                 if not fields.get("en", 1):
@@ -161,13 +161,13 @@ def expected_rows():
                         value = result
                     entries[fields["lwa"]] = value
         outputs = new
-        history.append(list(outputs[2]))
+        history.append(list(outputs[array_rows]))
     return history
 
 
 def build(array_rows=2):
-    if array_rows != 2:
-        raise ValueError("the case is laid out for two array rows")
+    if array_rows not in (1, 2):
+        raise ValueError("the case is laid out for one or two array rows")
     image = Image(array_rows)
     image.words(TRACE, [0] * 0x60)
     image.words(TRACE, [X[0]])
@@ -180,7 +180,7 @@ def build(array_rows=2):
 
     # Row contexts
     for entry, rows in ROWS.items():
-        for row, units in enumerate(rows, start=1):
+        for row, units in enumerate(rows[:array_rows], start=1):
             for column, fields in enumerate(units):
                 image.context(4 * row + column, entry, ctx(**unit(**fields)))
 
@@ -221,8 +221,8 @@ def build(array_rows=2):
     program()
     image.program(0, program.bundles())
 
-    # Trace: the top row's stores in step k hold row 2 after step k - 2
-    history = expected_rows()
+    # Trace: the top row's stores in step k hold the bottom row after step k - 2
+    history = expected_rows(array_rows)
     expect = {}
     for step in range(2, len(SEQUENCE)):
         after = history[step - 2]
@@ -245,7 +245,7 @@ def build(array_rows=2):
     # step from 3 on, but the last step's X stage lies after the window
     steps = len(SEQUENCE)
     stalls = sum(1 for step in range(3, steps - 1))
-    row_ops = sum(1 for entry in SEQUENCE for units in ROWS[entry] for fields in units
+    row_ops = sum(1 for entry in SEQUENCE for units in ROWS[entry][:array_rows] for fields in units
                   if fields.get("en", 1))
     top_ops = 4 * steps
     counters = dict(cycles=3 + steps + stalls, ops=3 + top_ops + row_ops, stalls=stalls)

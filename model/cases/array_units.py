@@ -30,14 +30,15 @@ def array_alu(func, simd, a, b):
 
 
 def run_rows(steps, top, outputs, local):
-    """Row outputs after every step, worked apart from the model. A step is
-    ([row 1 units], [row 2 units]) of context fields, top holds the W registers,
+    """Bottom-row outputs after every step, worked apart from the model. A step is
+    ([row 1 units], [row 2 units], ...) of context fields, top holds the W registers,
     and outputs and local carry the units' registers from one run to the next."""
     history = []
+    rows = len(outputs)
     for units in steps:
-        new = {1: list(outputs[1]), 2: list(outputs[2])}
-        for row in (1, 2):
-            above = top if row == 1 else outputs[1]
+        new = {row: list(outputs[row]) for row in outputs}
+        for row in range(1, rows + 1):
+            above = top if row == 1 else outputs[row - 1]
             for column in range(4):
                 fields = units[row - 1][column]
                 if fields is None or not fields["en"]:
@@ -68,33 +69,34 @@ def run_rows(steps, top, outputs, local):
                         value = new[row][column]
                     entries[fields["lwa"]] = value
         outputs.update(new)
-        history.append(list(outputs[2]))
+        history.append(list(outputs[rows]))
     return history
 
 
-def schedule(tests):
+def schedule(tests, array_rows):
     """Steps for a list of tests, each a function of (row, column) giving a unit's fields.
 
     Row 2 passes row 1's test results down in the step after each test, while row 1
-    makes fresh operands from the W registers and its own outputs. Two steps set every
+    makes fresh operands from the W registers and its own outputs. With one row the
+    top row stores row 1's test results and fresh operands alike. Two steps set every
     output first, and two more let the top row store the last results.
     """
     start = [[unit(func=F_PASS, srca=S_ABOVE0 + column) for column in range(4)],
-             [unit(func=F_ADD, srca=S_IMM, imm=column + 1) for column in range(4)]]
+             [unit(func=F_ADD, srca=S_IMM, imm=column + 1) for column in range(4)]][:array_rows]
     fresh = [[unit(func=F_XOR, srca=S_ABOVE0 + (column + 1) % 4, srcb=S_SELF) for column in range(4)],
-             [unit(func=F_PASS, srca=S_ABOVE0 + column) for column in range(4)]]
+             [unit(func=F_PASS, srca=S_ABOVE0 + column) for column in range(4)]][:array_rows]
     steps = [start, fresh]
     for test in tests:
-        steps.append([[unit(**test(row, column)) for column in range(4)] for row in (1, 2)])
+        steps.append([[unit(**test(row, column)) for column in range(4)] for row in range(1, array_rows + 1)])
         steps.append(fresh)
-    steps += [[[unit(en=0)] * 4] * 2] * 2
+    steps += [[[unit(en=0)] * 4] * array_rows] * 2
     return steps
 
 
 def build_case(tests, array_rows, runs=RUNS):
-    if array_rows != 2:
-        raise ValueError("the case is laid out for two array rows")
-    steps = schedule(tests)
+    if array_rows not in (1, 2):
+        raise ValueError("the case is laid out for one or two array rows")
+    steps = schedule(tests, array_rows)
     if len(steps) > 256:
         raise ValueError(f"{len(steps)} steps do not fit the context memories")
 
@@ -122,8 +124,8 @@ def build_case(tests, array_rows, runs=RUNS):
     program()
     image.program(0, program.bundles())
 
-    outputs = {1: [None] * 4, 2: [None] * 4}
-    local = {(row, column): [None] * 4 for row in (1, 2) for column in range(4)}
+    outputs = {row: [None] * 4 for row in range(1, array_rows + 1)}
+    local = {(row, column): [None] * 4 for row in outputs for column in range(4)}
     expect = {}
     row = 0
     for top in runs:

@@ -12,14 +12,15 @@ T0, T1, T2, T3 = range(4)
 A0, A1, A2, A3 = range(4, 8)
 B0, B1, B2, B3 = range(8, 12)
 UNITS = 12
+UNITS_ONE_ROW = 8
 
 # A capture source read as an operand, for a step that only captures
 CAPTURE_AS_SOURCE = {0: 0, 1: 1, 2: 2, 3: 8, 4: 4, 5: 5, 6: 6, 7: 7}
 
 
-def check_rows(tile_array_rows):
-    if tile_array_rows != 2:
-        raise ValueError("the loop schedules are laid out for two array rows")
+def check_rows(tile_array_rows, rows=2):
+    if tile_array_rows != rows:
+        raise ValueError(f"the loop schedules are laid out for {rows} array rows")
 
 
 def data_beats(first_word, words):
@@ -48,7 +49,7 @@ def program_beats(bundles, first=0):
 def context_beats(contexts):
     """contexts[unit] is the list of that unit's context words from entry 0 on."""
     beats = []
-    for pair in range(UNITS // 2):
+    for pair in range(len(contexts) // 2):
         low, high = contexts[2 * pair], contexts[2 * pair + 1]
         for entry in range(max(len(low), len(high))):
             word_low = low[entry] if entry < len(low) else 0
@@ -73,7 +74,8 @@ class Schedule:
     in a step where the unit has nothing to do gets a PASS of the captured value.
     """
 
-    def __init__(self):
+    def __init__(self, units=UNITS):
+        self.units = units
         self.words = {}
         self.captures = {}
 
@@ -104,7 +106,7 @@ class Schedule:
                     self.capture(interval * i + offset, unit, entry(i), csel)
 
     def steps(self):
-        """The steps as tuples of UNITS words, idle units as NOP."""
+        """The steps as tuples of one word per unit, idle units as NOP."""
         words = dict(self.words)
         for (step, unit), (entry, csel) in self.captures.items():
             if unit < 4:
@@ -116,7 +118,7 @@ class Schedule:
                 raise ValueError(f"unit {unit} writes its local file twice in step {step}")
             words[(step, unit)] = word | ctx(en=0, lwe=1, lwa=entry, lws=1, csel=csel)
         length = 1 + max(step for step, _ in words)
-        return [tuple(words.get((step, unit), OP_NOP if unit < 4 else 0) for unit in range(UNITS))
+        return [tuple(words.get((step, unit), OP_NOP if unit < 4 else 0) for unit in range(self.units))
                 for step in range(length)]
 
 
@@ -149,5 +151,5 @@ def fold(steps, period):
     if expanded != steps:
         raise AssertionError("folded contexts do not replay the schedule")
 
-    contexts = [[entry[unit] for entry in entries] for unit in range(UNITS)]
+    contexts = [[entry[unit] for entry in entries] for unit in range(len(steps[0]))]
     return contexts, dict(start=0, end=end, lstart=lstart, lend=lend), best_count
