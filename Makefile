@@ -381,6 +381,7 @@ include flow/mutants_lost.mk
 include flow/diff.mk
 include flow/grade.mk
 include flow/r1.mk
+include flow/r1_bench.mk
 include flow/units.mk
 
 clean-flow:

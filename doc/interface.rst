@@ -92,7 +92,9 @@ any other         none                 writes are ignored, reads return 0
 ================  ===================  ================================================
 
 Context words of units that are not built (rows beyond ``ARRAY_ROWS``) are ignored on
-write and read as 0.
+write and read as 0. The port decodes the whole context range, so a beat to such a
+word takes the context memories' port like a beat to a built pair (Meeting other
+traffic).
 
 Instruction writes: the instruction macros have no write mask, so a write with
 ``addr[0] = 0`` only sets a staging register, and a write with ``addr[0] = 1`` writes
@@ -129,6 +131,11 @@ Meeting other traffic
      - the tile stalls one cycle, and the new bundle is fetched from its next read on
    * - a write into a context memory during array mode
      - the tile stalls one cycle, and the new word is used from its next read on
+   * - a write or read of a context word of a unit that is not built, while the
+       tile runs
+     - the tile stalls one cycle as for a built pair; in array mode ``CYCLES`` and
+       ``STALLS`` each count that cycle, ``OPS`` and the results are unchanged, no
+       macro is written and a read returns 0
    * - a beat while ``rst_n`` is asserted
      - not accepted (ready low)
 
@@ -173,7 +180,11 @@ ID field       base                    second revision         metal-fix revisio
 =============  ======================  ======================  ======================
 MM             0x00                    0x00                    0x01
 ID at 2 rows   0x4347_0002             0x4347_0002             0x4347_0102
+ID at 1 row    --                      --                      0x4347_0101
 =============  ======================  ======================  ======================
+
+The 1 GHz grade (``cgra_tile_1ghz``) reads 0x4347_0102 and the one-row derivative
+(``cgra_tile_r1``) 0x4347_0101; both carry the metal-fix revision's function.
 
 Lost starts
 ~~~~~~~~~~~
@@ -342,3 +353,28 @@ this document holds for it unchanged. Only the clock and the port budgets differ
    * - ``rst_n``, ``aclk_phase`` and scan pins in functional mode
      - 445 ps
      - 400 ps
+
+One-row derivative
+~~~~~~~~~~~~~~~~~~
+
+The one-row derivative, ``cgra_tile_r1``, has one array row (eight units), the
+metal-fix revision's registers (ID 0x4347_0101) and the second revision's clocks,
+budgets, pin edges and pin order, in an outline of its own (160 x 161.5 um). The
+context words of pairs 4 to 7 (units 8 to 15) are not built: writes are ignored,
+reads return 0, and a beat to them while the tile runs stalls it one cycle as a beat
+to a built pair does. Programs for array mode must be written for one row, because
+the top row's registers r28 to r31 then read row 1. Pins, from the level's pin view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - edge and span
+   * - ``bt_wr_valid``, ``bt_wr_ready``, ``bt_wr_addr``, ``bt_wr_data``
+     - north edge, west to east, x = 4.8 to 131.2 um
+   * - ``bt_rd_req_*``, ``bt_rd_rsp_*``
+     - east edge, north to south, y = 76.3 to 4.4 um
+   * - AXI4-Lite, ``clk``, ``rst_n``, ``aclk_phase``, ``done``, ``irq``
+     - west edge, y = 4.7 to 156.8 um
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south edge, x = 6.3 to 153.7 um
