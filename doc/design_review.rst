@@ -568,3 +568,156 @@ Review of release 1.2
      - medium
      - Each floorplan decision of the grade is judged over three seeds.
      - runs 024 and 026
+
+Review of the derivative plans
+------------------------------
+
+A three-row derivative was planned first and read by a reviewer who had no part in
+it, with the requirements, the plan and the released records (J1 to J5). J1 showed
+that the three-row floor cannot be reached, so the plan was changed to one row, which
+a second reviewer, also new to it, read the same way (K1 to K5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - Only the top row loads, stores and multiplies, so the complex FIR (8 top-row
+       operations of 23 per output) cannot go below 2 steps per output and is
+       capped at 11.5 operations per cycle at any row count; channel estimation
+       near 12.6. The three-row floor is 12.8.
+     - high
+     - The three-row derivative was set aside for one row, where eight units cap
+       the loops at about 8.0 against a floor of 6.4.
+     - specification, Loop set at one row (paper schedules)
+   * - J2
+     - The three-row example outline (175 x 205 um) kept the base's 16 and 12
+       bumps for about 138 mW, which put the ground drop near 2.95%.
+     - medium
+     - Set aside with the three-row plan; the one-row outline's bumps are counted
+       per candidate (K4).
+     - none needed
+   * - J3
+     - Pairing the top row's context macros with row 1's left about 3,500 um2 of a
+       175 x 46 um tier for about 8,350 um2 of logic and turned the row-to-row
+       buses horizontal over macro pairs.
+     - medium
+     - The one-row plan keeps one context macro per column in each tier.
+     - run 028 (the tiers as built)
+   * - J4
+     - Alternative A (top-row macros in pairs) at 1111 ps without the early read:
+       run 013 read its top-row context path at -66.6 ps.
+     - medium
+     - The one-row level keeps the base's top tier, one macro per column.
+     - run 028
+   * - J5
+     - The released traffic run writes 0x2600 to 0x27FF expecting 0, the context
+       burst walks six pairs and the random traffic uses pairs 0 and 5, so a bench
+       at another row count fails or never touches the macros that changed.
+     - high
+     - The level's bench has its own copies of every run that depends on the row
+       count, over the built pairs 0 to 3, with the unbuilt pairs 4 to 7 read as 0.
+     - ``cgra_tile_r1_tb`` (``test=bt_traffic``, map edges and context bursts)
+   * - K1
+     - A cap of 8.0 is not a schedule: the floor needs 80% of all eight units busy
+       over the counted run, and 4 steps per FIR output give about 5.4.
+     - high
+     - FIR and channel estimation at 3 steps per output and SAD at 4 reference
+       words in 7 steps, every operation needed, edges and stalls counted. The
+       model reads 7.18, 6.50 and 6.58; the bench reads the same.
+     - ``cgra_tile_r1_tb`` ``test=workload`` (``FIGURE ops_per_cycle`` 6.503,
+       sign-off's goal of 6.4)
+   * - K2
+     - The copied traffic run ends in the late-word reads, whose task expects six
+       first-step words and finds four at one row; four reads no longer exceed the
+       port's four outstanding reads.
+     - medium
+     - A one-row late-word case and task with eight held reads, which also checks
+       that the request ready held a read back while four were outstanding.
+     - ``test=bt_traffic``; ``bench-r1-late-bad`` (four held reads, and a changed
+       mark, each refused)
+   * - K3
+     - The released macro script needs 158.3 um for the north tier, so a 147 um
+       wide example outline left 2.2 um channels and stopped the script.
+     - medium
+     - The outline is 160 um wide (6.54 um channels), about square.
+     - ``make r1-check-outline``; ``gpl-check-r1`` in CI
+   * - K4
+     - The plan counted 9 ground bumps for a 160 um tile, which has the fourth
+       ground column at x = 155.2 um: 12 and 12. A width under about 156 um would
+       lose it.
+     - low
+     - The bumps are counted by the supply-source script's rule on the chosen
+       outline: 12 VDD and 12 VSS; the north tier is fed from the row at
+       y = 125 um.
+     - sign-off's ``ir`` on the routed layout (run 029)
+   * - K5
+     - ``ARRAY_ROWS`` had no define hook, so ``CGRA_ARRAY_ROWS`` in the design file
+       would have been ignored and sign-off's size check would pass a two-row
+       netlist.
+     - high
+     - The hook (default 2), as for ``CGRA_METAL_REV``; the released syntheses are
+       byte-equal with it, and the bench reads the ID with the row count.
+     - ``check-released-synth``; ``bench-r1-bad-rows`` (a two-row tile fails on ID)
+
+Also raised, without a failing case: the CI time with a fifth level's lanes (CI runs
+the one-row level in a lane of its own); a beat to a context word of a row that is
+not built still stalls a running tile for a cycle, which the interface did not state
+(it now does, and ``test=array`` at one row checks the counters, with
+``bench-r1-unbuilt-bad`` as its bad input); and the three-row stall and
+block-transfer return families, which went with the three-row plan.
+
+Review of release 1.3
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Run 026's record put the grade's central file between macro columns 1 and
+       2 (x 50 to 80 um); its unit picture showed the file in the south-east
+       quarter, while the slots that read and write it lie in the top tier.
+     - medium
+     - ``scripts/unit_box.py`` states the file's placed box from the DEF. The
+       routed grade's registers lie at x 97.5 to 155.6, y 0.8 to 71.5 um; the
+       three 900 MHz levels' at x 35.7 to 104.0, y 15.1 to 109.1 um. Run 026's
+       record is corrected. A placement guide for the grade's file was not tried:
+       the grade's layout is held byte-equal to run 027, and on the one-row level
+       a box beside the slots cost 124 ps and a box where placement had put the
+       file 30 to 130 ps (run 028).
+     - runs 028 and 029 (the file's box in each record)
+   * - H2
+     - Release 1.3's sign-off of the three released levels was not repeated on
+       its head, and the grade's ran in the working tree; ``rtl`` and ``equiv``
+       read RTL files that changed, which byte-equal layouts do not show.
+     - high
+     - Release 1.4 runs every level's sign-off with ``--record`` and
+       ``--release`` from one clean checkout.
+     - run 030
+   * - H3
+     - The grade's clock ECO split four leaves for slew and took hold at FF from
+       +16.7 to +5.3 ps without reading hold.
+     - medium
+     - The stage reads setup at SS and hold at FF on the extracted layout before
+       and after itself, one corner a session, and stops below 0 ps of setup or
+       4 ps of hold (``clock-eco-floor-bad`` shows it stop). On the grade it reads
+       +15.2 to +12.0 ps setup and +17.7 to +6.6 ps hold. The hold path is a scan
+       neighbour (``g_top[1].u_fu.opb[14]`` into ``opb[6]``) whose capture flop
+       moved to the new buffer, which hangs at the end of a new wire from the
+       leaf's feed: its clock arrives 18.7 ps later at FF (169.7 to 188.4 ps),
+       the launch flop's 0.7 ps later. A new buffer placed beside the old one,
+       driving its half over the old wire, or sized to keep that arrival, would
+       give back about 18 ps of hold; it was not built, because the grade's layout
+       stays as released.
+     - ``grade-clock-eco``, ``grade-clock-eco-floor-bad``

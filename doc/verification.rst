@@ -372,6 +372,50 @@ the other drops is not seen. A fault in the code that both grades share cannot s
 here, and array-mode write-port collisions, a program error, are never run. The
 multiplier is compared on corner and random operands, not exhaustively.
 
+The one-row level
+-----------------
+
+The one-row level (``cgra_tile_r1``) has a testbench top of its own,
+``tb/cgra_tile_r1_tb.sv``, which builds the tile at one row from the level's design
+file and reads its cases from ``tests/cases_r1/``. ``model/gen_cases.py`` writes
+those from the model at one row, and ``--check`` compares both folders. The top
+includes the released run files unchanged and extends the released test class with
+its own copies of every run that depends on the row count:
+
+==================================================  =================================
+run                                                 what it holds at one row
+==================================================  =================================
+``bt_traffic``: random traffic                      context words of a built pair
+                                                    chosen by seed, free words of
+                                                    pairs 0 to 3, and words of pairs
+                                                    4 to 7, which must read 0
+``bt_traffic``: context bursts, map edges           three free entries of each of
+                                                    pairs 0 to 3; entries 0x00 and
+                                                    0xFF of every pair, pairs 4 to 7
+                                                    written after 0 to 3, read 0,
+                                                    built words unchanged
+``bt_traffic``: late-word reads                     the one-row ``bt_late`` case;
+                                                    eight held reads, at least one of
+                                                    which waits for the request ready
+                                                    while four are outstanding
+``array``: a beat to an unbuilt row                 one write to pair 5 during FIR:
+                                                    results as the model's, ``CYCLES``
+                                                    786 and ``STALLS`` 1 against 785
+                                                    and 0, ``OPS`` 5633
+every run                                           ID 0x4347_0101 read at the start
+==================================================  =================================
+
+Sign-off's own run of the level's bench (``signoff run signoff/cgra_tile_r1.toml
+--only design,bench,coverage,mutants``) passed its twelve runs with ``FIGURE
+ops_per_cycle`` 6.503 (sad 6.583, fir 7.176, chest 6.503), 100% of lines and
+branches, and caught 30 of 30 and 20 of 20 mutants. Three targets show the new
+checks fail on bad inputs, each requiring the bench's own message:
+``bench-r1-bad-rows`` builds the tile at two rows (the ID check fails),
+``bench-r1-late-bad`` gives the late-word run a case with four held reads and one
+with a changed mark, and ``bench-r1-unbuilt-bad`` gives it RTL whose context range
+covers only the built pairs (no stall) or drops address bit 10 (an unbuilt write
+lands in a built pair). The cut range passed every other run.
+
 Known weaknesses
 ----------------
 
@@ -396,6 +440,11 @@ Known weaknesses
   zeros, so an unknown that one tile holds and the other drops is not seen. It runs
   in the simulator's Verilator build only. Array-mode write-port collisions are never
   run.
+- At one row, the unbuilt-row beat is one write at one step of one kernel, and reads
+  of unbuilt words during a kernel are checked for data, not for their stall count.
+  Four of the eight held late-word reads read words that are 0, so a mix-up among
+  those four would pass. The bad-input targets build with the simulator's own model
+  of the clock-gate cell, not with sign-off's build.
 - The Booth multiplier is proved equal to the released one by no formal check: the
   equivalence checker found no relation between their registers, and a two-cycle SAT
   check ran out of its 600 s. ``make mul16-booth-test`` compares 7.8 million
