@@ -366,6 +366,51 @@ The SoC's budgets at the tile's boundary are otherwise the second revision's. Th
 grade's scan chains are 16 as before, stitched on its own placement, so the test
 program takes their lengths and order from the grade's chain view.
 
+The one-row derivative
+----------------------
+
+``cgra_tile_r1`` is the tile for the family's lower-cost baseband member: one array
+row (eight units), the metal-fix revision's registers (ID 0x4347_0101) and the second
+revision's clocks, budgets, pin edges and pin order, in an outline of its own. Take
+every view from ``views/cgra_tile_r1/`` (``make views-r1``): abstract, timing models,
+constraint files, pin list, scan chains and spare list. Programs for array mode must
+be written for one row (interface, One-row derivative).
+
+==============================  ====================================================
+item                            one-row derivative
+==============================  ====================================================
+outline                         160 x 161.5 um (25,840 um2), keep-out at x 136 to
+                                160, y 137.5 to 161.5 um
+``clk``, ``clk_axi``            1111 ps, 2222 ps divided in the tile
+block-transfer ports            578 ps input and output delay (52%)
+AXI4-Lite ports                 1,000 ps on ``clk_axi``
+``done``, ``irq``               390 ps
+``rst_n``, ``aclk_phase``,      445 ps
+scan pins in functional mode
+clock arrival at the            185.0 / 195.2 / 215.6 ps at SS, 107.9 / 121.6 /
+registers, ``clk``, min /       135.3 ps at FF (``make views-r1``, run 029)
+mean / max
+clock arrival, ``clk_axi``      193.7 / 196.3 / 198.6 ps at SS, 119.2 / 122.4 /
+                                124.0 ps at FF
+leakage in the timing models    2.340 mW (SS), 1.881 mW (TT), 1.853 mW (FF)
+power on the workload, SS       95.0 mW, of it 85.9 mW SRAM macros with the stated
+                                figures (sign-off ``power``, run 029)
+static IR drop, fed at the      2.31% (14.6 mV) on the worse rail (sign-off ``ir``,
+bumps                           run 029)
+==============================  ====================================================
+
+The bump lattice is the one assumed for the other levels (each rail's bumps over
+every second M9 strap of that rail, 43.2 um across and 50 um along, VSS offset by
+half a pitch). On this outline it gives four VDD columns (x 7.0, 50.2, 93.4 and
+136.6 um) and four VSS columns (x 25.6, 68.8, 112.0 and 155.2 um) of three bumps
+each: 12 VDD bumps at y 25, 75 and 125 um and 12 VSS bumps at y 50, 100 and 150 um.
+The VDD row at y = 175 um of the larger levels falls off this tile, so the north
+tier is fed from the row at y = 125 um. A bump plan that moves the lattice, or a
+tile narrower than about 156 um, changes the count and the drop.
+
+The scan chains are 16, stitched on this level's placement (316 and 317 flops), so
+the test program takes their lengths and order from its chain view.
+
 Open
 ----
 

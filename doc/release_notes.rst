@@ -1,6 +1,67 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 adds a fifth level, ``cgra_tile_r1``, the tile with one array row for the
+SoC family's lower-cost baseband member. It carries the metal-fix revision's function
+at one row (ID 0x4347_0101) with the second revision's pins and budgets at 900 MHz,
+in an outline of its own. The four released levels keep their layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base, second and metal-fix revisions
+     - 1 GHz grade
+     - one-row derivative
+   * - layout
+     - runs 018, 019 and 022's
+     - run 027's
+     - run 029
+   * - routed DEF in a clean build
+     - byte-equal to run 023's
+     - byte-equal to run 027's
+     - new
+   * - outline
+     - 161 x 191 um
+     - 161 x 191 um
+     - 160 x 161.5 um
+   * - setup / hold slack
+     - +34.4 / +17.4 ps (base)
+     - +22.8 / +5.3 ps
+     - +27.4 / +17.5 ps
+   * - throughput of the loop set
+     - 10.597 (floor 9.6)
+     - 10.597 (floor 9.6)
+     - 6.503 (floor 6.4)
+   * - hand-off views
+     - ``views/cgra_tile/``, ``views/cgra_tile_eco/``, ``views/cgra_tile_mfix/``
+     - ``views/cgra_tile_1ghz/``
+     - ``views/cgra_tile_r1/``
+
+What changed from 1.3:
+
+- ``ARRAY_ROWS`` takes its default from the define ``CGRA_ARRAY_ROWS`` (2 when no
+  design file gives it). The released syntheses are byte-equal with it.
+- The one-row level: ``design_r1.json``, ``flow/r1.mk`` (``make r1-TARGET``,
+  ``make signoff-r1``), ``signoff/cgra_tile_r1.toml``, the loop set scheduled for
+  eight units in the model, its cases in ``tests/cases_r1/``, its own testbench top
+  and three bad-input targets, and a fourth CI lane.
+- Two floorplan settings that only the one-row level reads: the top-row context
+  macros at the head of their tier, and a central-file box (tried, not used).
+- The grade's clock ECO stage reads setup at SS and hold at FF before and after
+  itself and stops below 0 and 4 ps; its layout is unchanged.
+- ``make check-released`` now holds the grade's files to run 027's sums as well.
+- A beat to a context word of a row that is not built stalls a running tile for a
+  cycle; the interface now says so.
+
+Open:
+
+- The one-row level's channel estimation has 1.6% of margin over the floor.
+- The grade's thin hold (+5.3 ps at sign-off) stays as released.
+
 Release 1.3
 -----------
 

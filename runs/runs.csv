@@ -28,3 +28,5 @@ date,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 2026-12-21,026-grade-levers,390ff58,grt,-83.7,-8597.6,10.0,0.0421,,,1 GHz grade with the forwarding one cycle late; pair read selects; bundle-only collision check; Booth multiplier: seeds 1 to 3 at -83.7 -96.6 -84.0 ps and 4.2 to 4.6% of gcells over the adjusted capacity; one shared write register instead: -152.0 -139.6 -149.5 ps; seed 1 routed
 2026-12-21,027-grade-signoff,4506314,signoff,22.8,0.0,5.3,0,0,19445,1 GHz grade routed from run 026's seed 1: 0 router violations; first sign-off 28 checks passed and clocks failed at 87.53 ps clock slew (TT); the clock ECO split four leaves; SIGNOFF PASS with 29 checks and --record; every own check passed; IR 2.85%; 132.0 mW; SLVT 22.3%; released levels' netlists and routed DEFs byte-equal to run 023's in a clean clone of 178ebc2
 2026-12-21,027-grade-signoff-release,9d8bfbf,signoff release,22.8,0.0,5.3,0,0,19445,signoff run --release on run 027's layout after the record: SIGNOFF PASS with 30 checks and every figure equal to the record; a clean clone of 9d8bfbf builds the grade's final DEF byte-equal
+2026-12-21,028-r1-floorplan,a5f14c2,grt,8.2,0.0,,0.0054,,,one-row level at global route over three seeds each: top-row macros at the tier's foot -65.1 -61.6 ps and one seed unroutable; at its head +5.3 +7.1 -34.7 ps; in its middle +7.8 +5.9 -315.4 ps; central-file boxes -124 to -28 ps; head and seed 2 kept; with its own spare list +8.2 ps and 0.54% of gcells over capacity
+2026-12-21,029-r1-routed,a5f14c2,signoff partial,27.4,0.0,17.5,0,0,15598,one-row level routed (0 router violations); sign-off without the function and project checks 22 passed (IR 2.31% power 95.0 mW DRC 0 and 42793 stock markers); every own check passed; routed netlist EQUIVALENT (1191 points 60 s); bench 6.503 ops per cycle coverage 100/100 mutants 30/30 20/20 in the bench's own runs
