@@ -13,35 +13,52 @@ capacity after the repair, and the placed box of the central file's registers
 Figures
 -------
 
-===================  ====  =======  ======  =====  ======  =======  =====  ==============
-variant              seed  setup    TNS     over   loop    ctx top  ctx    central file,
-                           (ps)     (ps)                            array  centroid (um)
-===================  ====  =======  ======  =====  ======  =======  =====  ==============
-macros at the foot   1     -65.1    -2,060  1.51%  +5.2    -65.1    +19.9  40, 39
-macros at the foot   2     -61.6    -2,851  1.24%  +16.2   -48.1    +21.7  38, 39
-macros at the foot   3     global route failed (GRT-0232, 12% of the die over what detailed
-                           routing can fill, up to 148% near x 82, y 54 um)
-file box under the   1     -124.1   -11,383 6.78%  -68.0   -124.1   -39.8  100, 103
-banks
-macros at the head   1     +5.3     0       1.67%  +12.8   +5.3     +13.8  33, 44
-macros at the head   2     +7.1     0       0.52%  +28.7   +15.4    +7.1   33, 45
-macros at the head   3     -34.7    -831    1.94%  -11.4   -32.4    -34.7  105, 27
-macros in the middle 1     +7.8     0       1.48%  +17.3   +9.5     +7.8   35, 44
-macros in the middle 2     +5.9     0       1.63%  +10.5   +12.6    +9.6   32, 44
-macros in the middle 3     -315.4   -15,598 2.01%  -97.0   -117.4   -50.1  107, 26
-head, file box west  1     -129.0   -558    1.03%  +4.7    -21.3    +6.0   32, 46
-head, file box west  2     -31.7    -59     1.54%  +2.0    -31.8    +6.8   32, 46
-head, file box west  3     -28.5    -208    1.66%  +42.9   -17.3    +13.7  32, 46
-middle, box west     1..3  -60.1, -43.5, -41.5; 1.94 to 2.03%
-middle, box in the   3     global route failed (GRT-0116)
-band between tiers
-===================  ====  =======  ======  =====  ======  =======  =====  ==============
+=================  ====  =======  =======  =====  ======  =======  =====  ==========
+variant            seed  setup    TNS      over   loop    ctx top  ctx    file
+                         (ps)     (ps)                             array  centroid
+=================  ====  =======  =======  =====  ======  =======  =====  ==========
+foot               1     -65.1    -2,060   1.51%  +5.2    -65.1    +19.9  40, 39
+foot               2     -61.6    -2,851   1.24%  +16.2   -48.1    +21.7  38, 39
+foot               3     failed
+foot, box north    1     -124.1   -11,383  6.78%  -68.0   -124.1   -39.8  100, 103
+head               1     +5.3     0        1.67%  +12.8   +5.3     +13.8  33, 44
+head               2     +7.1     0        0.52%  +28.7   +15.4    +7.1   33, 45
+head               3     -34.7    -831     1.94%  -11.4   -32.4    -34.7  105, 27
+middle             1     +7.8     0        1.48%  +17.3   +9.5     +7.8   35, 44
+middle             2     +5.9     0        1.63%  +10.5   +12.6    +9.6   32, 44
+middle             3     -315.4   -15,598  2.01%  -97.0   -117.4   -50.1  107, 26
+head, box west     1     -129.0   -558     1.03%  +4.7    -21.3    +6.0   32, 46
+head, box west     2     -31.7    -59      1.54%  +2.0    -31.8    +6.8   32, 46
+head, box west     3     -28.5    -208     1.66%  +42.9   -17.3    +13.7  32, 46
+middle, box west   1     -60.1             1.94%  +11.9   -60.1    +23.4  32, 46
+middle, box west   2     -43.5             1.97%  +29.1   -43.5    +23.4  32, 46
+middle, box west   3     -41.5             2.03%  +22.4   -41.5    +9.9   32, 46
+middle, box band   3     failed
+=================  ====  =======  =======  =====  ======  =======  =====  ==========
 
+Foot, middle and head say where the top-row context macros stand in their tier.
+The global route of the foot's seed 3 failed (GRT-0232: 12% of the die asked for
+more than detailed routing can fill, up to 148% near x 82, y 54 um), and that of the
+middle's seed 3 with a box in the band between the tiers with GRT-0116.
 Setup is the worst path of ``make family-paths LOOP_STAGE=grt``, over is the share of
 the die's gcells over capacity after the repair, and ctx top and ctx array are the
-top-row and array-row context reads. Boxes: under the banks x 80 to 125, y 93 to
-113 um; west x 21.5 to 44, y 28 to 63 um; between the tiers x 60 to 126, y 46 to
-57.7 um.
+top-row and array-row context reads; the file centroid is that of the central
+file's registers (um). Boxes for those registers: north, x 80 to 125 and y 93 to
+113 um, under the banks; west, x 21.5 to 44 and y 28 to 63 um; band, x 60 to 126
+and y 46 to 57.7 um, between the tiers.
+
+Every family's worst path (ps) with the macros at the head of the tier, and for the
+chosen seed again with its spare list:
+
+===================  =====  =====  =====  =======  =====  =======  ======  =======
+seed                 loop   mul E  mul    ctx top  ctx    closure  port    port
+                                   E2              array           in      out
+===================  =====  =====  =====  =======  =====  =======  ======  =======
+1                    +12.8  +10.9  +43.0  +5.3     +13.8  +143.0   +45.3   +220.6
+2                    +28.7  +23.8  +74.2  +15.4    +7.1   +155.3   +49.3   +172.5
+3                    -11.4  +11.8  +59.1  -32.4    -34.7  +134.5   +42.0   +152.5
+2, own spare list    +11.7  +14.3  +34.4  +14.9    +8.2   +149.8   +62.1   +161.3
+===================  =====  =====  =====  =======  =====  =======  ======  =======
 
 Diagnosis
 ---------
