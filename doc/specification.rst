@@ -852,7 +852,8 @@ from the define ``CGRA_ARRAY_ROWS`` (2 when no design file gives it), as
 level, and the four released levels synthesize to their release netlists with it
 (``make check-released-synth``). The ID register carries the row count, so the
 level's testbench catches a netlist built with two rows. The level's flow settings
-(design file, outline, pin order, constraints, macro alignment, seed, spare list) are read only by ``flow/r1.mk``.
+(design file, outline, pin order, constraints, macro alignment, seed, spare list)
+are read only by ``flow/r1.mk``.
 
 Context words of units that are not built keep the released map: a block-transfer
 write to pairs 4 to 7 (units 8 to 15) is ignored and a read returns 0. A write beat
@@ -931,7 +932,9 @@ and 155.2 um), each with three bumps: 12 VDD and 12 VSS bumps against 16 and 12 
 the base. The VDD row at y = 175 falls off the tile, so the north tier's macros are
 fed from the row at y = 125. At about 96 mW (four context macros and a row of cells
 fewer than the base's 117 mW) each bump carries about 8 mW against 7.3 mW (VDD) and
-9.7 mW (VSS) on the base, so both drops should come out near 2%.
+9.7 mW (VSS) on the base, so both drops should come out near 2%. Sign-off read
+95.0 mW on the workload and 2.31% (14.6 mV) on the worse rail of the first routed
+layout (run 029), so the grid stays the base's.
 
 Timing families at 1111 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
