@@ -95,17 +95,18 @@ views-1ghz-commit: grade-views-commit
 
 # released levels kept
 # The released levels must synthesize and route to the files of their release
-# runs: run 023 for the three 900 MHz levels, run 027 for the grade. CI checks the
-# netlists, and a clean build of all four levels the DEFs too.
-RELEASED_SUMS := runs/release-1.2.sha256 runs/release-1.3.sha256
+# runs: run 023 for the three 900 MHz levels, run 027 for the grade and run 030 for
+# the one-row level. CI checks the netlists, and a clean build of all five levels the
+# DEFs too.
+RELEASED_SUMS := runs/release-1.2.sha256 runs/release-1.3.sha256 runs/release-1.4.sha256
 .PHONY: check-released-synth check-released check-released-bad
 
 check-released-synth: $(SYNTH_OUT) $(MFIX_SYNTH)
-	$(MAKE) --no-print-directory grade-synth
+	$(MAKE) --no-print-directory grade-synth r1-synth
 	grep -hv '^#' $(RELEASED_SUMS) | grep '/synth/' | sha256sum --strict -c -
 
 check-released: $(SYNTH_OUT) $(MFIX_SYNTH) $(FINAL_OUT) $(ECO_FINAL) $(MFIX_FINAL)
-	$(MAKE) --no-print-directory grade-final
+	$(MAKE) --no-print-directory grade-final r1-final
 	grep -hv '^#' $(RELEASED_SUMS) | sha256sum --strict -c -
 
 # A list in which the base's netlist has another sum must be refused.
