@@ -63,3 +63,19 @@ cgra_tile_mfix,setup_slack_ns,0.034655
 cgra_tile_mfix,synth_cells,55681
 cgra_tile_mfix,timed_endpoints,25426
 cgra_tile_mfix,wire_length_um,732696
+cgra_tile_r1,bench_ops_per_cycle,6.503
+cgra_tile_r1,bench_ops_per_cycle_chest,6.503
+cgra_tile_r1,bench_ops_per_cycle_fir,7.176
+cgra_tile_r1,bench_ops_per_cycle_sad,6.583
+cgra_tile_r1,cell_area_um2,7004.12
+cgra_tile_r1,core_area_um2,25825.2
+cgra_tile_r1,die_area_um2,25840
+cgra_tile_r1,excepted_endpoints,0
+cgra_tile_r1,exceptions,2
+cgra_tile_r1,hold_slack_ns,0.017518
+cgra_tile_r1,period_ns,1.111
+cgra_tile_r1,power_mw,94.9918
+cgra_tile_r1,setup_slack_ns,0.027414
+cgra_tile_r1,synth_cells,44366
+cgra_tile_r1,timed_endpoints,22438
+cgra_tile_r1,wire_length_um,571671
