@@ -5,7 +5,9 @@ The tile ``cgra_tile`` is a hard block of 161 x 191 um in ASAP7, closed flat at
 900 MHz (1111 ps) at the slow corner, and the SoC places four identical copies of
 it. These notes give the SoC team what it needs to place, supply, clock, reset and
 time the tile from its hand-off views. Ports and registers are described in the
-interface document, and the design in the specification.
+interface document, and the design in the specification. The 1 GHz grade and the
+one-row derivative, which have their own outlines or budgets, are described in
+sections of their own at the end.
 
 Figures
 -------
