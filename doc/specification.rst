@@ -930,7 +930,9 @@ lattice that the integration notes assume, the 160 x 161.5 um tile has four VDD
 columns (x 7.0, 50.2, 93.4 and 136.6 um) and four VSS columns (x 25.6, 68.8, 112.0
 and 155.2 um), each with three bumps: 12 VDD and 12 VSS bumps against 16 and 12 on
 the base. The VDD row at y = 175 falls off the tile, so the north tier's macros are
-fed from the row at y = 125. At about 96 mW (four context macros and a row of cells
+fed from the row at y = 125. The heights tried at freeze (158 to 162 um) give the
+same count, since the VSS row at y = 150 needs the straps up to 156 um and the next
+VDD row lies at 175 um. At about 96 mW (four context macros and a row of cells
 fewer than the base's 117 mW) each bump carries about 8 mW against 7.3 mW (VDD) and
 9.7 mW (VSS) on the base, so both drops should come out near 2%. Sign-off read
 95.0 mW on the workload and 2.31% (14.6 mV) on the worse rail of the first routed
