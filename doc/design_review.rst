@@ -703,7 +703,9 @@ Review of release 1.3
        read RTL files that changed, which byte-equal layouts do not show.
      - high
      - Release 1.4 runs every level's sign-off with ``--record`` and
-       ``--release`` from one clean checkout.
+       ``--release`` from one clean checkout. All five record runs passed with
+       every own check on one clean checkout of 39329f6; the release runs of some
+       levels did not fit in the session and are listed in run 030.
      - run 030
    * - H3
      - The grade's clock ECO split four leaves for slew and took hold at FF from

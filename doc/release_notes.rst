@@ -20,6 +20,10 @@ in an outline of its own. The four released levels keep their layouts.
      - runs 018, 019 and 022's
      - run 027's
      - run 029
+   * - sign-off with ``--record``, one clean checkout
+     - run 030, SIGNOFF PASS each
+     - run 030, SIGNOFF PASS
+     - run 030, SIGNOFF PASS
    * - routed DEF in a clean build
      - byte-equal to run 023's
      - byte-equal to run 027's
@@ -57,8 +61,16 @@ What changed from 1.3:
 - A beat to a context word of a row that is not built stalls a running tile for a
   cycle; the interface now says so.
 
+Sign-off: one clean checkout of commit 39329f6 (run 030) built all five levels from
+the RTL, and each level's ``make signoff-*`` with ``--record`` read SIGNOFF PASS
+with every own check; the released levels' netlists and routed DEFs equal their
+release runs'. ``signoff run --release`` read SIGNOFF PASS for the one-row
+level and the second revision; those of the base, the metal-fix revision and the
+grade were not run in this session.
+
 Open:
 
+- ``signoff run --release`` on the levels that run 030 lists as not run.
 - The one-row level's channel estimation has 1.6% of margin over the floor.
 - The grade's thin hold (+5.3 ps at sign-off) stays as released.
 

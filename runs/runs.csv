@@ -30,3 +30,4 @@ date,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 2026-12-21,027-grade-signoff-release,9d8bfbf,signoff release,22.8,0.0,5.3,0,0,19445,signoff run --release on run 027's layout after the record: SIGNOFF PASS with 30 checks and every figure equal to the record; a clean clone of 9d8bfbf builds the grade's final DEF byte-equal
 2026-12-21,028-r1-floorplan,a5f14c2,grt,8.2,0.0,,0.0054,,,one-row level at global route over three seeds each: top-row macros at the tier's foot -65.1 -61.6 ps and one seed unroutable; at its head +5.3 +7.1 -34.7 ps; in its middle +7.8 +5.9 -315.4 ps; central-file boxes -124 to -28 ps; head and seed 2 kept; with its own spare list +8.2 ps and 0.54% of gcells over capacity
 2026-12-21,029-r1-routed,a5f14c2,signoff partial,27.4,0.0,17.5,0,0,15598,one-row level routed (0 router violations); sign-off without the function and project checks 22 passed (IR 2.31% power 95.0 mW DRC 0 and 42793 stock markers); every own check passed; routed netlist EQUIVALENT (1191 points 60 s); bench 6.503 ops per cycle coverage 100/100 mutants 30/30 20/20 in the bench's own runs
+2026-12-21,030-release-1.4,39329f6,signoff,27.4,0.0,17.5,0,0,15598,one clean checkout: make signoff-r1 signoff-1ghz signoff signoff-eco signoff-mfix each SIGNOFF PASS with --record and every own check (28 28 28 29 29 checks); check-released: all twelve released files equal; signoff run --release SIGNOFF PASS for cgra_tile_r1 (29) and cgra_tile_eco (30); release runs of cgra_tile cgra_tile_mfix and cgra_tile_1ghz not run; figures of the one-row level
