@@ -382,6 +382,7 @@ include flow/diff.mk
 include flow/grade.mk
 include flow/r1.mk
 include flow/r1_bench.mk
+include flow/port_reset.mk
 include flow/units.mk
 
 clean-flow:

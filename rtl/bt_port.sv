@@ -2,7 +2,8 @@
 // ready and a two-entry buffer, and the port performs one beat per cycle from the two
 // heads in the order of acceptance, on a scratchpad bank or on the instruction or
 // context memories. Read data of every kind come back two cycles after the beat and
-// wait in a three-entry queue behind the response registers.
+// wait in a three-entry queue behind the response registers. In a core reset the
+// port drops its reads and still performs every write that it has taken.
 
 module bt_port (
   input  logic         clk,
@@ -49,6 +50,8 @@ module bt_port (
   logic [1:0]   wr_head_tag;
   logic [15:0]  wr_head_addr;
   logic [63:0]  wr_head_data;
+  logic [1:0]   rst_age;
+  logic         wr_clear;
 
   // The rdp_ registers are placed by name near the read channel's pins.
   logic         rdp_req_valid;
@@ -118,8 +121,17 @@ module bt_port (
   assign wr_head_addr = wr_head[79:64];
   assign wr_head_data = wr_head[63:0];
 
+  // The buffer drains in the first cycles of a core reset, and the count is cleared
+  // only in its third cycle, so that it is known after power-up. By then the two
+  // entries have gone, since a merged store holds a bank only in the first.
   always_ff @(posedge clk) begin
-    if (core_rst)
+    rst_age <= {rst_age[0] && core_rst, core_rst};
+  end
+
+  assign wr_clear = core_rst && rst_age[1];
+
+  always_ff @(posedge clk) begin
+    if (wr_clear)
       wr_count <= 2'd0;
     else
       wr_count <= wr_count_next;
@@ -133,6 +145,12 @@ module bt_port (
       wr_slot0 <= wr_entry_in;
     if (wr_take || wr_count != 2'd2)
       wr_slot1 <= wr_entry_in;
+
+    // The reads that the entries wait for are dropped in reset.
+    if (core_rst) begin
+      wr_slot0[81:80] <= 2'd0;
+      wr_slot1[81:80] <= 2'd0;
+    end
   end
 
   // Read-request channel
@@ -179,8 +197,9 @@ module bt_port (
   end
 
   // The write head goes once every read accepted before it has been performed,
-  // and the read head goes otherwise, so a read waits for every older write.
-  assign wr_turn = !core_rst && wr_head_valid && wr_head_tag == rd_performed;
+  // and the read head goes otherwise, so a read waits for every older write. In
+  // reset only writes go.
+  assign wr_turn = wr_head_valid && (core_rst || wr_head_tag == rd_performed);
   assign rd_turn = !core_rst && rd_head_valid && !wr_turn;
 
   // Beat
