@@ -19,11 +19,6 @@ if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# scan enable held off
-# Functional timing sees the scan multiplexers and clock-gate test pins in their
-# normal state, and shift paths are timed in the shift mode.
-set_case_analysis 0 [get_ports scan_en]
-
 # boundary drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -56,6 +51,8 @@ set_output_delay {*}$core_outside -max 390 [get_ports {done irq}]
 set_output_delay {*}$core_outside -min 0 [get_ports {done irq}]
 
 # reset, AXI4-Lite phase and scan pins
+# scan_en has no case analysis, so that its paths to the scan flops' SE pins and
+# the clock gates' test pins are timed at the core clock, as a capture needs them.
 set core_inputs [get_ports {rst_n aclk_phase scan_en scan_in}]
 set_input_delay {*}$core_outside -max 445 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs

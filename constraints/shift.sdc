@@ -9,7 +9,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 
 # AXI4-Lite registers during shift
 # The clock gate's test enable follows scan_en, so in shift the gate passes every
-# edge and the AXI4-Lite registers shift at the full scan rate.
+# edge and the AXI4-Lite registers shift at the full scan rate. A capture cycle,
+# with scan_en low, passes every second edge, which times no tighter.
 set axi_gate_out [get_pins -of_objects [get_cells *u_clk_rst*u_axi_gate*u_icg] -filter "direction == output"]
 create_generated_clock -name clk_axi -source [get_ports clk] -divide_by 1 $axi_gate_out
 
@@ -18,11 +19,6 @@ set_clock_uncertainty -hold 8 [all_clocks]
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
-
-# scan enable held on
-# Only the shift paths through the scan inputs of the flops are timed here, and
-# every clock gate is held open by its test pin.
-set_case_analysis 1 [get_ports scan_en]
 
 # boundary drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -43,6 +39,8 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 source /opt/signoff/sdc.tcl
 
 # every port against the scan clock
+# scan_en has no case analysis, so that both shift and capture paths are timed,
+# and its own paths to the SE and test pins with the budget of every input.
 set scan_outside [at_mean_arrival clk]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$scan_outside -max 4000 $inputs

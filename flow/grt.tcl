@@ -30,9 +30,6 @@ report_worst_slack -min -digits 1 > $out/hold_routed.rpt
 source flow/repair.tcl
 global_route -start_incremental
 
-# scan_en is held by case analysis in both modes, which leaves its tree without
-# slews for the repair to see, so it is set free for the electrical repair.
-unset_case_analysis [get_ports scan_en]
 repair_limits -slew_margin $::env(SLEW_MARGIN)
 read_constraints $::env(SDC_FUNC)
 estimate_parasitics -global_routing

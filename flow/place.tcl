@@ -44,8 +44,6 @@ foreach bterm [$block getBTerms] {
 }
 
 # electrical repair
-# scan_en is held by case analysis in both modes, which repair_design would pass
-# over, so its ports are buffered on purpose to give it a tree.
 estimate_parasitics -placement
 repair_limits
 

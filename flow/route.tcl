@@ -21,8 +21,8 @@ route_in_detail $out/drc.rpt $::env(ROUTE_TIME_LIMIT)
 # repair on extracted wires
 # The constraints are read again on extracted wires, as for the global routes.
 # The shift constraints are read over them for the chains' hold. The last round
-# runs on the functional ones with scan_en free of its case analysis, so that the
-# repair sees the slews of its tree. The functional rounds keep SETUP_MARGIN in
+# runs on the functional ones again, so that the setup that the shift round's hold
+# buffers cost is repaired at speed. The functional rounds keep SETUP_MARGIN in
 # hand, since the repair otherwise stops at 0 ps and the last few ps then fall to
 # chance. Every round aims hold at ROUTE_HOLD_MARGIN, above the 10 ps of the
 # earlier stages: a scan link from one flop's QN straight into its neighbour's SI
@@ -33,7 +33,6 @@ repair_extracted $::env(RCX_RULES) $::env(ROUTE_HOLD_MARGIN) $::env(SLEW_MARGIN)
 read_constraints $::env(SDC_SHIFT)
 repair_extracted $::env(RCX_RULES) $::env(ROUTE_HOLD_MARGIN) $::env(SLEW_MARGIN) 0
 read_constraints $::env(SDC_FUNC)
-unset_case_analysis [get_ports scan_en]
 repair_extracted $::env(RCX_RULES) $::env(ROUTE_HOLD_MARGIN) $::env(SLEW_MARGIN) 1 $::env(SETUP_MARGIN)
 read_constraints $::env(SDC_FUNC)
 set violations [mend_route]

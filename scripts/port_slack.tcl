@@ -1,4 +1,4 @@
-# Worst slack of each block-transfer port group at one corner
+# Worst slack of each block-transfer port group, and of scan_en, at one corner
 #
 # One corner is loaded per session, because a generated clock's latency mixes
 # corners when several are loaded. PORT_SDC may be a copy of the functional
@@ -31,6 +31,7 @@ set groups {
     request_ready {to   {bt_rd_req_ready}}
     response_out  {to   {bt_rd_rsp_valid bt_rd_rsp_data*}}
     response_ready {from {bt_rd_rsp_ready}}
+    scan_enable   {from {scan_en}}
 }
 
 # location of a pin or port in um
