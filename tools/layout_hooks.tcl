@@ -13,7 +13,7 @@ proc build_clock_tree {buffers max_skew max_slew} {
 }
 
 # electrical repair
-# -case_ports takes in the nets of ports under case analysis, such as scan_en.
+# -case_ports also takes in the nets of ports under case analysis.
 proc repair_limits {args} {
     repair_design -case_ports {*}$args
 }
