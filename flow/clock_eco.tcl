@@ -61,84 +61,98 @@ puts "clock ECO: [dict size $late] leaves with sinks over $target ps at the typi
 # The sinks of each such leaf are cut in two along the longer side of their box.
 # The far half gets a copy of the leaf buffer, fed from the leaf buffer's own
 # input and standing at the middle of its half. The tree's depth stays as it was,
-# so the insertion delays move by a few ps only.
-remove_fillers
-global_route -start_incremental
-set touched {}
-set added {}
-set index 0
-set leaves [expr {$::env(CLOCK_ECO_SPLIT) ? [dict keys $late] : {}}]
-foreach name $leaves {
-    set net [$block findNet $name]
-    set driver [[$net getFirstOutput] getInst]
-    set feed [[$driver findITerm A] getNet]
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend sinks [list $iterm $x $y]
+# so the insertion delays move by a few ps only. A leaf that is still late after
+# its split is split again in the next round, up to CLOCK_ECO_ROUNDS rounds: a
+# net that feeds both sinks and lower buffers can keep a late sink in either half.
+proc split_leaves {leaves} {
+    set touched {}
+    set added {}
+    foreach name $leaves {
+        set net [$::block findNet $name]
+        set driver [[$net getFirstOutput] getInst]
+        set feed [[$driver findITerm A] getNet]
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend sinks [list $iterm $x $y]
+            }
         }
-    }
-    set xs [lmap sink $sinks { lindex $sink 1 }]
-    set ys [lmap sink $sinks { lindex $sink 2 }]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sinks] / 2}]
+        set xs [lmap sink $sinks { lindex $sink 1 }]
+        set ys [lmap sink $sinks { lindex $sink 2 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sinks [lsort -integer -index $axis $sinks]
+        set half [expr {[llength $sinks] / 2}]
 
-    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_eco_$index]
-    set new_net [odb::dbNet_create $block clknet_eco_$index]
-    $new_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $new_net
-    foreach sink [lrange $sinks $half end] {
-        [lindex $sink 0] connect $new_net
+        set index $::eco_index
+        set buffer [odb::dbInst_create $::block [$driver getMaster] clkbuf_eco_$index]
+        set new_net [odb::dbNet_create $::block clknet_eco_$index]
+        $new_net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $new_net
+        foreach sink [lrange $sinks $half end] {
+            [lindex $sink 0] connect $new_net
+        }
+        set group [lrange $sinks $half end]
+        set x [expr {round(double([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]]) / [llength $group])}]
+        set y [expr {round(double([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]]) / [llength $group])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend added $buffer
+        puts "clock ECO: $name, [llength $sinks] sinks, [expr {[llength $sinks] - $half}] to [$buffer getName]"
+        lappend touched $net $new_net $feed
+        incr ::eco_index
     }
-    set group [lrange $sinks $half end]
-    set x [expr {round(double([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 1 }]]) / [llength $group])}]
-    set y [expr {round(double([tcl::mathop::+ {*}[lmap sink $group { lindex $sink 2 }]]) / [llength $group])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend added $buffer
-    puts "clock ECO: $name, [llength $sinks] sinks, [expr {[llength $sinks] - $half}] to [$buffer getName]"
-    lappend touched $net $new_net $feed
-    incr index
+    return [list $touched $added]
 }
-if {$index == 0} {
+
+set eco_index 0
+set leaves [expr {$::env(CLOCK_ECO_SPLIT) ? [dict keys $late] : {}}]
+if {[llength $leaves] == 0} {
     puts "clock ECO: no leaf split"
 }
+for {set round 1} {[llength $leaves] > 0} {incr round} {
+    if {$round > $::env(CLOCK_ECO_ROUNDS)} {
+        error "clock ECO: sinks still over $target ps on $leaves after $::env(CLOCK_ECO_ROUNDS) rounds"
+    }
+    remove_fillers
+    global_route -start_incremental
+    lassign [split_leaves $leaves] touched added
 
-# Every other cell is locked while the new buffers are legalised, so that no
-# routed cell moves.
-global_connect
-set held {}
-foreach inst [$block getInsts] {
-    if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
+    # Every other cell is locked while the new buffers are legalised, so that no
+    # routed cell moves.
+    global_connect
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
     }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
     }
-}
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
-if {$index > 0} {
+    check_placement -verbose
+    foreach net $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -congestion_report_file $out/congestion.rpt
     route_in_detail $out/drc.rpt $::env(ROUTE_TIME_LIMIT)
     puts "router violations: [mend_route]"
-}
 
-# row fill
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+    # row fill
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    set leaves [dict keys [late_sinks $target $out/after.spef]]
+    puts "clock ECO: round $round leaves [llength $leaves] leaves with sinks over $target ps"
+}
 
 # the slews again
 set left [late_sinks $target $out/after.spef]

@@ -32,8 +32,10 @@ $(ROUTE_OUT) $(FINAL_OUT): override PNR_THREADS := 8
 # clock ECO on the routed database, between route and final
 # A leaf with a sink over CLOCK_ECO_SLEW at the typical corner is split in two,
 # 5 ps inside sign-off's 60 ps, since the stage's extraction read 2.7 ps under
-# sign-off's on the one such leaf of the first route.
+# sign-off's on the one such leaf of the first route. A leaf still over it is
+# split again, up to CLOCK_ECO_ROUNDS rounds.
 CLOCK_ECO_SLEW := 55
+CLOCK_ECO_ROUNDS := 3
 CLOCK_ECO_OUT  := $(BUILD)/clock_eco/clock_eco.odb
 $(CLOCK_ECO_OUT): override PNR_THREADS := 8
 .PHONY: clock-eco
@@ -41,10 +43,10 @@ clock-eco: $(CLOCK_ECO_OUT)
 
 $(BUILD)/clock_eco/inputs.sha256: $(ROUTE_OUT) FORCE
 	@$(STAMP) $@ $(ROUTE_OUT) $(SDC_FUNC) flow/clock_eco.tcl flow/read_constraints.tcl $(LAYOUT_HOOKS) \
-	    scripts/corner_slack.tcl scripts/stage_floor.py -- "$(CLOCK_ECO_SETUP_FLOOR) $(CLOCK_ECO_HOLD_FLOOR)" "$(CLOCK_ECO_SLEW) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_TIME_LIMIT) $(FILL_CELLS) $(RCX_RULES)"
+	    scripts/corner_slack.tcl scripts/stage_floor.py -- "$(CLOCK_ECO_SETUP_FLOOR) $(CLOCK_ECO_HOLD_FLOOR)" "$(CLOCK_ECO_SLEW) $(CLOCK_ECO_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_TIME_LIMIT) $(FILL_CELLS) $(RCX_RULES)"
 
 $(CLOCK_ECO_OUT): $(BUILD)/clock_eco/inputs.sha256
-	CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) CLOCK_ECO_SPLIT=1 STAGE_IN=$(ROUTE_OUT) STAGE_DIR=$(BUILD)/clock_eco \
+	CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) CLOCK_ECO_ROUNDS=$(CLOCK_ECO_ROUNDS) CLOCK_ECO_SPLIT=1 STAGE_IN=$(ROUTE_OUT) STAGE_DIR=$(BUILD)/clock_eco \
 	    $(PNR_RUN) flow/clock_eco.tcl 2>&1 | tee $(BUILD)/clock_eco/log.txt
 	$(call clock_eco_slack,$(BUILD)/clock_eco,$(ROUTE_OUT),$(BUILD)/clock_eco/before.spef,$@,$(BUILD)/clock_eco/after.spef)
 
@@ -76,7 +78,7 @@ clock-eco-floor-bad: $(CLOCK_ECO_OUT)
 .PHONY: clock-eco-bad
 clock-eco-bad: $(ROUTE_OUT)
 	mkdir -p $(BUILD)/clock_eco_bad
-	! CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) CLOCK_ECO_SPLIT=0 STAGE_IN=$(ROUTE_OUT) STAGE_DIR=$(BUILD)/clock_eco_bad \
+	! CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) CLOCK_ECO_ROUNDS=$(CLOCK_ECO_ROUNDS) CLOCK_ECO_SPLIT=0 STAGE_IN=$(ROUTE_OUT) STAGE_DIR=$(BUILD)/clock_eco_bad \
 	    $(PNR_RUN) flow/clock_eco.tcl > $(BUILD)/clock_eco_bad/log.txt 2>&1
 	grep "clock ECO: sinks still over $(CLOCK_ECO_SLEW) ps" $(BUILD)/clock_eco_bad/log.txt
 endif
