@@ -19,7 +19,8 @@ export SYNTH_THREADS SYNTH_EFFORT SYNTH_LEAK_PRICE
 # The stages take the tool's own commands from the hooks file.
 PNR_RUN = $(PNR) -exit -no_init -threads $(PNR_THREADS)
 LAYOUT_HOOKS := tools/layout_hooks.tcl
-export LAYOUT_HOOKS
+ECO_HOOKS    := tools/eco_hooks.tcl
+export LAYOUT_HOOKS ECO_HOOKS
 
 # simulation
 SIM_RUN = $(SIM) sim
