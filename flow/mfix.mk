@@ -93,7 +93,7 @@ $(MFIX_PLAN)/edits.tcl: $(MFIX_PLAN)/inputs.sha256
 $(MFIX_BUILD)/mfix_route/inputs.sha256: $(MFIX_PLAN)/edits.tcl FORCE
 	@mkdir -p $(MFIX_BUILD)/mfix_route
 	@$(STAMP) $@ $(ECO_DB) $(MFIX_PLAN)/edits.tcl $(MFIX_PLAN)/touched.txt $(SDC_FUNC_ECO) flow/mfix/edit.tcl \
-	    flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_HOOKS) \
+	    flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_HOOKS) $(ECO_HOOKS) \
 	    -- "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(MFIX_TOP_LAYER) $(ROUTE_TIME_LIMIT) $(RCX_RULES)"
 
 $(MFIX_ROUTE): $(MFIX_BUILD)/mfix_route/inputs.sha256

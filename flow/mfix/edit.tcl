@@ -10,6 +10,7 @@ set ::clock_tree_built 1
 source flow/read_constraints.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(LAYOUT_HOOKS)
+source $::env(ECO_HOOKS)
 use_extraction_rules $::env(RCX_RULES)
 
 set out $::env(STAGE_DIR)
@@ -63,7 +64,11 @@ foreach name $names {
     set_net_routing -layers $::env(MIN_ROUTING_LAYER)-$::env(MFIX_TOP_LAYER) [get_nets $name]
 }
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
-route_in_detail $out/drc.rpt $::env(ROUTE_TIME_LIMIT)
+
+# The router also moves wires of other nets to make way, which put two vias to M6
+# on such nets in the layout rebuilt from the port's mend, so the touched nets are
+# routed first.
+route_change_first $out/drc.rpt $::env(ROUTE_TIME_LIMIT) $names
 
 # The router's mending may move wires of other nets, so it runs only on markers.
 if {[file size $out/drc.rpt] > 0} {
