@@ -128,13 +128,15 @@ Resets
 ------
 
 Both resets are synchronous and active low, and no flop has an asynchronous reset.
-``rst_n`` is sampled on ``clk`` and works through two stages at AXI4-Lite edges:
-the first drops the readies of the AXI4-Lite request channels (AW, W, AR) and of
-the block-transfer request channels, and one AXI4-Lite period later the second
-resets the core. A one-cycle pulse is stretched to a whole AXI4-Lite period. The
+``rst_n`` is sampled on ``clk``, and each low sample is stretched by one core cycle,
+so a one-cycle pulse lasts a whole AXI4-Lite period. The request works through two
+stages that move at the core edges half-way between AXI4-Lite edges: the first drops
+the readies of the AXI4-Lite request channels (AW, W, AR) and of the block-transfer
+request channels, and one AXI4-Lite period later the second resets the core. The
 core is in reset from the third or fourth core edge after ``rst_n`` is first seen
-low, and both stages are released two or three core edges after it is seen high
-again (the interface document gives the edge-by-edge table). After the release, the
+low. Both stages are released two or three core edges after it is seen high again,
+or two cycles after the core entered reset if that is later (the interface document
+gives the edge-by-edge tables). After the release, the
 first block-transfer beat can be taken two core cycles later and the first
 AXI4-Lite transfer three cycles later. ``rst_n`` leaves the AXI4-Lite channels up,
 and requests performed while the core is in reset get SLVERR.
@@ -142,7 +144,8 @@ and requests performed while the core is in reset get SLVERR.
 ``s_axi_aresetn`` resets only the AXI4-Lite channel logic, counted in ``clk_axi``
 edges: sampled low at A0, the readies fall at A1, the channel logic is in reset from
 A2, and at A3 its buffers and owed responses are dropped. Sampled high at F0, the
-readies rise at F2 and the first transfer can be taken at F3. The core keeps running.
+readies rise at F2 and the first transfer can be taken at F3, or for a pulse of one
+period at F3 and F4 (interface, Resets at the ports). The core keeps running.
 
 At power-up the SoC must assert ``s_axi_aresetn`` as well as ``rst_n``, with
 ``clk`` running and ``aclk_phase`` toggling. We hold both low for at least four
@@ -192,7 +195,9 @@ Scan
 Every flop is a scan flop, stitched into 16 chains from ``scan_in[i]`` to
 ``scan_out[i]`` by location after placement. ``scan_en`` selects shift, and holds
 every clock gate open. Shift runs at 100 MHz (10 ns) with 4000 ps budgets on every
-port. The scan flop of the kit has only an inverted output, so a chain of odd length
+port. ``scan_en`` is timed in both modes: with 445 ps outside the tile against
+``clk`` in the functional mode (400 ps in the 1 GHz grade) and with 4000 ps in
+shift. The scan flop of the kit has only an inverted output, so a chain of odd length
 inverts. The scan chain file gives each chain's ports, its length, whether it
 inverts, and its flops from ``scan_in`` to ``scan_out``. It is traced from the
 routed netlist and checked against the stitching order.

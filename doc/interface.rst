@@ -62,9 +62,12 @@ A transfer happens at a clock edge at which valid and ready are both high. A sen
 holds valid and its data until the transfer. The receiving channels of the tile (AW,
 W, AR, block-transfer write and request) register their ready and keep a two-entry
 buffer behind it, so the ready falls one cycle after the buffer fills and a sender
-may see ready high although the tile is busy. The sending channels (B, R and
-block-transfer response) hold valid and data until the transfer and change them only
-then.
+may see ready high although the tile is busy. A receiving channel's ready for the
+next edge is high when its buffer will hold no entry, or one entry while the ready is
+low now. A transfer enters the buffer one edge after it is taken, because the inputs
+are registered at the pin, so the transfer at the current edge is not counted. The
+sending channels (B, R and block-transfer response) hold valid and data until the
+transfer and change them only then.
 
 While the logic behind a receiving channel is in reset, its ready is low. The ready
 rises in the first cycle in which the channel can accept, and a transfer in that
@@ -107,11 +110,16 @@ Order
 The port performs the beats of both channels one at a time in the order in which they
 were accepted; a write and a read request accepted at the same edge are performed
 write first. A read therefore returns the data of every write accepted before it.
-Responses are returned in request order. At most four read requests are outstanding
+Responses are returned in request order. On an idle port the response valid of a read
+taken at edge ``e`` rises at edge ``e + 3``. At most four read requests are outstanding
 (accepted and their response not yet taken). The request ready is registered, so the
 port decides it one edge ahead: ``bt_rd_req_ready`` is high at the next edge only if
 a request accepted there would leave at most four outstanding, where a request at the
 current edge is counted as accepted whenever the ready is high now.
+
+The block-transfer port and AXI4-Lite keep no order between them. A driver that loads
+a program therefore reads a word back over the port (its response follows every
+earlier beat) before it writes START.
 
 Meeting other traffic
 ~~~~~~~~~~~~~~~~~~~~~
@@ -127,8 +135,10 @@ Meeting other traffic
      - the merged write first, the beat the next cycle
    * - a beat writing a scratchpad word that a load of the same cycle reads
      - the order of the grants decides: a load granted later sees the beat's data
-   * - a write into the instruction memory while it runs
-     - the tile stalls one cycle, and the new bundle is fetched from its next read on
+   * - a write of a bundle's high half, or a read, of the instruction memory while it
+       runs
+     - the tile stalls one cycle, and a written bundle is fetched from its next read
+       on. A write of a low half only sets the staging register and does not stall.
    * - a write into a context memory during array mode
      - the tile stalls one cycle, and the new word is used from its next read on
    * - a write or read of a context word of a unit that is not built, while the
@@ -145,7 +155,8 @@ AXI4-Lite registers
 Byte addresses; every register is 32 bits wide and word-aligned. Write strobes select
 bytes of the R/W registers. An access to an address that is not listed, a write to a
 read-only register, or an access performed while the core is in reset gets SLVERR
-(2); a read then returns 0. Every other access gets OKAY.
+(2); a read then returns 0. Every other access gets OKAY. Bits outside a register's
+listed fields read as 0 and ignore writes.
 
 =======  ========  ======  ===============================================================
 offset   name      access  fields
@@ -162,7 +173,9 @@ offset   name      access  fields
 0x010    CYCLES    R       cycles of the last array run (specification, Counting)
 0x014    OPS       R       operations of the last array run
 0x018    STALLS    R       stall cycles of the last array run
-0x01C    PC        R       bits [8:0]: address of the bundle last in D
+0x01C    PC        R       bits [8:0]: address of the bundle last in D. After HALT it
+                           reads the HALT bundle's address, because the bundle behind
+                           HALT never enters D.
 0x020    SCRATCH   R/W     32 bits, no function. Reset 0.
 0x024    ID        R       0x4347_MMRR, MM = metal revision, RR = ARRAY_ROWS
 =======  ========  ======  ===============================================================
@@ -170,6 +183,11 @@ offset   name      access  fields
 ``done`` is STATUS.DONE and ``irq`` is STATUS.IRQ. HALT sets DONE, and IRQ when
 IRQ_EN bit 0 is 1. Both hold until written with 1, and a set and a clear in one cycle
 leave the bit set.
+
+A START performed in cycle ``c`` puts the ENTRY bundle in F1 in cycle ``c + 2``. When
+the HALT bundle leaves D in cycle ``d``, BUSY falls at edge ``d + 6`` and DONE (with
+IRQ under IRQ_EN bit 0) rises at edge ``d + 7``, both later by any stall cycles in
+between.
 
 LOST, IRQ_EN bit 1 and the metal revision in ID exist only in the metal-fix revision
 (``cgra_tile_mfix``). In the base and the second revision LOST and IRQ_EN bit 1 read
@@ -234,10 +252,14 @@ both stages released            s + 5                  s + 6
 readies high                    s + 6                  s + 7
 ==============================  =====================  =====================
 
-For a longer pulse the core stays in reset for at least two cycles. Its release is
-counted from ``h``, the first edge at which ``rst_n`` is sampled high again, and a
-sender that holds valid from ``h`` on has its first transfer taken at exactly the edge
-in the table.
+For a longer pulse the release is counted from ``h``, the first edge at which
+``rst_n`` is sampled high again. The core stays in reset for at least two cycles, so
+both stages are released at the edge in the table, or two cycles after the core
+entered reset if that is later. The readies rise one edge after the release. A sender
+that holds valid from ``h`` on has its first block-transfer beat taken two edges after
+the release and its first AXI4-Lite transfer three edges after it. For example, a
+pulse of two cycles from a mid edge ``s`` (``h = s + 2``) puts the core in reset at
+``s + 4``, so both stages are released at ``s + 6`` and not at ``h + 2``.
 
 ==============================  =====================  =====================
 event                           ``h`` is a clk_axi     ``h`` is a mid edge
@@ -251,8 +273,12 @@ first AXI4-Lite transfer taken  h + 6                  h + 5
 ==============================  =====================  =====================
 
 A request that is performed while the core is in reset gets SLVERR with no effect
-(read data 0). The block-transfer port drops its accepted but unperformed beats and
-its owed responses in reset, so a response valid can fall without a transfer.
+(read data 0). In reset the block-transfer port drops the read requests that it has
+accepted and not performed, and its owed responses, so a response valid can fall
+without a transfer. Every write beat taken up to and including the edge at which the
+readies fall is still performed, in the order of acceptance, whatever reads were
+ahead of it: in the first cycles of the reset, or after a reset of two cycles in the
+first cycle after it, ahead of any later beat.
 ``aclk_phase`` must toggle for a core reset to take effect, and ``s_axi_aresetn``
 must be applied at power-up.
 
@@ -260,8 +286,10 @@ must be applied at power-up.
 at A1, the channel logic is in reset from A2 and performs no access, and at A3 the
 buffers, B valid and R valid are dropped. Sampled high at F0, the channel logic leaves
 reset at F1, the readies rise at F2, and a request held valid from F0 on is taken at
-F3, six core cycles after F0. The core keeps running, and an access already performed
-keeps its effect.
+F3, six core cycles after F0. A pulse of one period (F0 = A1) keeps the channel logic
+in reset from A2 to A3, so its readies rise at F3 and the first request after it is
+taken at F4. The core keeps running, and an access already performed keeps its
+effect.
 
 AXI4-Lite details
 ~~~~~~~~~~~~~~~~~
@@ -270,13 +298,12 @@ AXI4-Lite details
   read that waits for its R to be taken. The older goes first only when both can be
   performed, and the write on a tie.
 - A request is performed only when its B or R register is empty, so back-to-back
-  reads run at one per two AXI4-Lite periods. R valid rises one clk_axi period after
-  the read is accepted.
+  reads run at one per two AXI4-Lite periods. A request taken at a clk_axi edge
+  ``w``, with no request ahead of it and its B or R register empty, is performed in
+  the core cycle that begins at ``w``, and its B or R valid rises at ``w + 2``.
 - Address bits [1:0] are ignored. A write with no strobe set is OKAY and changes
   nothing (a write to a read-only register is still SLVERR). START, the W1C bits and
   IRQ_EN are in byte 0, ENTRY[8] is in byte 1.
-- A receiving channel's ready for the next edge is high when its buffer will hold no
-  entry, or one entry while the ready is low now.
 - Block-transfer reads of an unmapped address return 0, and reads of the instruction
   memory return its contents (never the staging register).
 

@@ -54,6 +54,9 @@ A bundle is 128 bits. Slot ``s`` takes bits ``[32*s+31 : 32*s]``. All four slots
 bundle issue together. Control operations are legal in slot 0 only. In slots 1 to 3 a
 control opcode is executed as a NOP.
 
+The program counter is 9 bits, so fetch wraps from bundle 511 to 0, and an ``ARR`` at
+511 returns to 0.
+
 Operation word
 ~~~~~~~~~~~~~~
 
@@ -163,6 +166,9 @@ There is no interlock on data: a bundle that reads a register earlier than that 
 the register's older value. "Older value" means the value of the most recent write
 that is visible at that cycle. Writes become visible in the order of their W cycles,
 and where two slots write one register in the same cycle the higher slot wins.
+
+``SETA`` and ``SETS`` change ``A`` or ``S`` at the end of their E cycle, so the slot's
+``LWA`` or ``SWA`` in the next bundle uses the new value.
 
 Load stages: E forms the address, X crosses the crossbar and bids for the bank, M
 reads the macro, and R returns the word through the crossbar. The word reaches the
@@ -333,10 +339,11 @@ Block-transfer accesses
 
 The port's map is given in the interface document. A scratchpad access takes one
 grant of its bank. An instruction- or context-memory access takes the macro's port
-for one cycle and stalls a running tile in the next cycle. An idle tile does not
-stall. A context word written while the array runs is used from the next read of that
-address on; an instruction written while the core runs is fetched from the next read
-of that bundle on.
+for one cycle and stalls a running tile in the next cycle. A write of a low
+instruction half only sets the staging register, so it takes no port and does not
+stall. An idle tile does not stall. A context word written while the array runs is
+used from the next read of that address on; an instruction written while the core
+runs is fetched from the next read of that bundle on.
 
 Clocks, resets and modes
 ------------------------
@@ -374,20 +381,34 @@ reset               clock      scope
 
 Both are synchronous and active low, and no flop has an asynchronous reset.
 
-``rst_n`` is registered at the port on ``clk``. A low sample sets a reset request
-that is held until an AXI4-Lite edge at which ``rst_n`` is sampled high again, so a
-pulse of one core cycle still lasts a whole AXI4-Lite period. The request is
-registered in two stages at AXI4-Lite edges:
+``rst_n`` is registered at the port on ``clk``. Each low sample is stretched by one
+core cycle into a reset request, so a pulse of one core cycle still lasts a whole
+AXI4-Lite period. The request is registered in two stages, which move at the core
+edges half-way between clk_axi edges:
 
 - the first stage drops the ready registers of the AXI4-Lite request channels (AW,
   W, AR) and of the block-transfer request channels;
 - one AXI4-Lite period later the second stage resets the core.
 
-Both stages release together. An AXI4-Lite request accepted before its channel's ready
-dropped is performed before the core enters reset. A request taken from the
-channel's buffer while the core is in reset is answered without effect: a write gets
-SLVERR and changes nothing, a read gets SLVERR and data 0. The channels themselves
-stay up, and responses already owed are delivered.
+Both stages release together. The interface document gives the edge of each event
+(interface, Resets at the ports). An AXI4-Lite request accepted before its channel's
+ready dropped is performed before the core enters reset, unless it still waits for
+its B or R register to empty (a request is performed only when that register is
+empty). It is then performed when the register frees, normally if the core has left
+reset by then. A request performed while the core is in reset, whether taken from the
+channel's buffer or held by a full response register, is answered without effect: a
+write gets SLVERR and changes nothing, a read gets SLVERR and data 0. The channels
+themselves stay up, and responses already owed are delivered.
+
+``rst_n`` clears the sequencer with PC and the counters, the valid bits of every
+pipeline stage, the buffers and queues, the array units' output registers and the
+registers behind AXI4-Lite. The central file, the address registers ``A`` and ``S``,
+the local files, the slots' W result registers, the instruction staging register
+and the contents of every memory keep their values. START changes none of these
+either, so a program finds them as the last program or the reset left them. The
+block-transfer port drops its read requests and owed responses in reset, and still
+performs every write beat that it took up to the edge at which its readies fell
+(interface, Resets at the ports).
 
 ``s_axi_aresetn`` is registered twice on ``clk_axi``. The first stage drops the
 channel readies, the second resets the channel logic, its buffers and any response
@@ -403,6 +424,12 @@ mode          clock period  ``scan_en``  notes
 ``func``      1111 ps       0            the design's function
 ``shift``     10 ns         1            scan chains shift; every clock gate open
 ============  ============  ===========  =========================================
+
+Neither mode's constraints hold ``scan_en`` by case analysis. The functional
+mode times its paths to every scan flop's SE pin and every clock gate's test pin at
+the core clock, with 445 ps outside the tile (400 ps in the 1 GHz grade), so that a
+capture can follow the last shift at speed. The shift mode times shift and capture
+paths together at 10 ns, with 4000 ps outside the tile.
 
 Every flop is a scan flop, stitched into 16 chains of near-equal length after
 placement (``scan_in[i]`` to ``scan_out[i]``). ASAP7's scan flop has only an inverted
