@@ -107,18 +107,79 @@ proc split_leaves {leaves} {
     return [list $touched $added]
 }
 
+# late registers
+# The registers that CLOCK_ECO_LATE names are moved behind a copy of their leaf
+# buffer, fed from the leaf's own net, so that their clock comes one buffer later,
+# and this is done CLOCK_ECO_LATE_STEPS times.
+# This is useful skew for a capture group whose setup is short and whose launch
+# and hold have room, and the stage's reads before and after it judge it.
+proc delay_registers {patterns} {
+    set touched {}
+    set added {}
+    set groups [dict create]
+    foreach pattern $patterns {
+        set found 0
+        foreach inst [$::block getInsts] {
+            set name [string map {\\ {}} [$inst getName]]
+            if {[string match $pattern $name] && [[$inst getMaster] isSequential]} {
+                set iterm [$inst findITerm CLK]
+                dict lappend groups [[$iterm getNet] getName] $iterm
+                incr found
+            }
+        }
+        if {$found == 0} {
+            error "clock ECO: no register matches $pattern"
+        }
+    }
+    dict for {name iterms} $groups {
+        set net [$::block findNet $name]
+        set driver [[$net getFirstOutput] getInst]
+        set index $::eco_index
+        set buffer [odb::dbInst_create $::block [$driver getMaster] clkbuf_late_$index]
+        set new_net [odb::dbNet_create $::block clknet_late_$index]
+        $new_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $new_net
+        set xs {}
+        set ys {}
+        foreach iterm $iterms {
+            $iterm connect $new_net
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        $buffer setLocation [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}] \
+            [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+        $buffer setPlacementStatus PLACED
+        lappend added $buffer
+        puts "clock ECO: $name, [llength $iterms] registers behind [$buffer getName]"
+        lappend touched $net $new_net
+        incr ::eco_index
+    }
+    return [list $touched $added]
+}
+
 set eco_index 0
 set leaves [expr {$::env(CLOCK_ECO_SPLIT) ? [dict keys $late] : {}}]
+set late_registers $::env(CLOCK_ECO_LATE)
 if {[llength $leaves] == 0} {
     puts "clock ECO: no leaf split"
 }
-for {set round 1} {[llength $leaves] > 0} {incr round} {
+for {set round 1} {[llength $leaves] > 0 || [llength $late_registers] > 0} {incr round} {
     if {$round > $::env(CLOCK_ECO_ROUNDS)} {
         error "clock ECO: sinks still over $target ps on $leaves after $::env(CLOCK_ECO_ROUNDS) rounds"
     }
     remove_fillers
     global_route -start_incremental
     lassign [split_leaves $leaves] touched added
+    if {[llength $late_registers] > 0} {
+        for {set step 0} {$step < $::env(CLOCK_ECO_LATE_STEPS)} {incr step} {
+            lassign [delay_registers $late_registers] late_touched late_added
+            lappend touched {*}$late_touched
+            lappend added {*}$late_added
+        }
+        set late_registers {}
+    }
 
     # Every other cell is locked while the new buffers are legalised, so that no
     # routed cell moves.
@@ -162,5 +223,4 @@ if {[dict size $left] > 0} {
 }
 
 check_antennas
-write_db $out/clock_eco.odb
-write_def $out/clock_eco.def
+write_db $out/split.odb

@@ -36,24 +36,36 @@ $(ROUTE_OUT) $(FINAL_OUT): override PNR_THREADS := 8
 # split again, up to CLOCK_ECO_ROUNDS rounds.
 CLOCK_ECO_SLEW := 55
 CLOCK_ECO_ROUNDS := 3
+# The fetch group (f1_pc, f1_valid, bundle_valid) takes the branch decision from
+# the bundle and the context word of D. On the layout rebuilt from the port's mend
+# its setup read -3.5 ps at sign-off (7 endpoints), with over 160 ps on its own
+# launch, so its clock comes two buffers later (one gave 10 ps at SS). The whole
+# group moves, so that its paths inside keep their hold, and the repair after the
+# split mends the hold that paths from outside the group lose.
+CLOCK_ECO_LATE       := u_seq.f1_pc* u_seq.f1_valid* u_seq.bundle_valid*
+CLOCK_ECO_LATE_STEPS := 2
 CLOCK_ECO_OUT  := $(BUILD)/clock_eco/clock_eco.odb
 $(CLOCK_ECO_OUT): override PNR_THREADS := 8
 .PHONY: clock-eco
 clock-eco: $(CLOCK_ECO_OUT)
 
 $(BUILD)/clock_eco/inputs.sha256: $(ROUTE_OUT) FORCE
-	@$(STAMP) $@ $(ROUTE_OUT) $(SDC_FUNC) flow/clock_eco.tcl flow/read_constraints.tcl $(LAYOUT_HOOKS) \
-	    scripts/corner_slack.tcl scripts/stage_floor.py -- "$(CLOCK_ECO_SETUP_FLOOR) $(CLOCK_ECO_HOLD_FLOOR)" "$(CLOCK_ECO_SLEW) $(CLOCK_ECO_ROUNDS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_TIME_LIMIT) $(FILL_CELLS) $(RCX_RULES)"
+	@$(STAMP) $@ $(ROUTE_OUT) $(SDC_FUNC) flow/clock_eco.tcl flow/clock_eco_repair.tcl flow/read_corners.tcl flow/read_constraints.tcl $(LAYOUT_HOOKS) \
+	    scripts/corner_slack.tcl scripts/stage_floor.py -- "$(CLOCK_ECO_SETUP_FLOOR) $(CLOCK_ECO_HOLD_FLOOR)" "$(CLOCK_ECO_SLEW) $(CLOCK_ECO_ROUNDS) $(CLOCK_ECO_LATE) $(CLOCK_ECO_LATE_STEPS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(ROUTE_TIME_LIMIT) $(FILL_CELLS) $(RCX_RULES)" \
+	    "$(SETUP_MARGIN) $(ROUTE_HOLD_MARGIN) $(SLEW_MARGIN)"
 
 $(CLOCK_ECO_OUT): $(BUILD)/clock_eco/inputs.sha256
-	CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) CLOCK_ECO_ROUNDS=$(CLOCK_ECO_ROUNDS) CLOCK_ECO_SPLIT=1 STAGE_IN=$(ROUTE_OUT) STAGE_DIR=$(BUILD)/clock_eco \
+	CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) CLOCK_ECO_ROUNDS=$(CLOCK_ECO_ROUNDS) CLOCK_ECO_LATE='$(CLOCK_ECO_LATE)' CLOCK_ECO_LATE_STEPS=$(CLOCK_ECO_LATE_STEPS) CLOCK_ECO_SPLIT=1 STAGE_IN=$(ROUTE_OUT) STAGE_DIR=$(BUILD)/clock_eco \
 	    $(PNR_RUN) flow/clock_eco.tcl 2>&1 | tee $(BUILD)/clock_eco/log.txt
+	STAGE_IN=$(BUILD)/clock_eco/split.odb STAGE_DIR=$(BUILD)/clock_eco $(PNR_RUN) flow/clock_eco_repair.tcl 2>&1 \
+	    | tee $(BUILD)/clock_eco/repair_log.txt
 	$(call clock_eco_slack,$(BUILD)/clock_eco,$(ROUTE_OUT),$(BUILD)/clock_eco/before.spef,$@,$(BUILD)/clock_eco/after.spef)
 
 # The stage moves clock arrival, so it reads setup at SS and hold at FF on the
 # extracted layout before and after itself, one corner a session, and stops when
-# either falls below its floor: setup below 0, or hold below 4 ps, which keeps
-# the 4 to 6 ps that hold reads worse when the SoC times the tile flat.
+# either falls below its floor: setup below 0, or hold below 4 ps. On the grade of
+# release 1.3 the stage read hold 1.3 ps above sign-off (6.6 against 5.3 ps at FF),
+# so the floor keeps sign-off's hold positive with room for that difference.
 CLOCK_ECO_SETUP_FLOOR := 0
 CLOCK_ECO_HOLD_FLOOR  := 4
 define clock_eco_slack
@@ -78,7 +90,7 @@ clock-eco-floor-bad: $(CLOCK_ECO_OUT)
 .PHONY: clock-eco-bad
 clock-eco-bad: $(ROUTE_OUT)
 	mkdir -p $(BUILD)/clock_eco_bad
-	! CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) CLOCK_ECO_ROUNDS=$(CLOCK_ECO_ROUNDS) CLOCK_ECO_SPLIT=0 STAGE_IN=$(ROUTE_OUT) STAGE_DIR=$(BUILD)/clock_eco_bad \
+	! CLOCK_ECO_SLEW=$(CLOCK_ECO_SLEW) CLOCK_ECO_ROUNDS=$(CLOCK_ECO_ROUNDS) CLOCK_ECO_LATE= CLOCK_ECO_LATE_STEPS=0 CLOCK_ECO_SPLIT=0 STAGE_IN=$(ROUTE_OUT) STAGE_DIR=$(BUILD)/clock_eco_bad \
 	    $(PNR_RUN) flow/clock_eco.tcl > $(BUILD)/clock_eco_bad/log.txt 2>&1
 	grep "clock ECO: sinks still over $(CLOCK_ECO_SLEW) ps" $(BUILD)/clock_eco_bad/log.txt
 endif
