@@ -108,11 +108,10 @@ views-1ghz: grade-views
 views-1ghz-commit: grade-views-commit
 
 # released levels kept
-# The released levels must synthesize and route to the files of their release
-# runs: run 023 for the three 900 MHz levels, run 027 for the grade and run 030 for
-# the one-row level. CI checks the netlists, and a clean build of all five levels the
-# DEFs too.
-RELEASED_SUMS := runs/release-1.2.sha256 runs/release-1.3.sha256 runs/release-1.4.sha256
+# The five levels must synthesize and route to the files of the release run of
+# release 1.5 (run 031). CI checks the netlists, and a clean build of all five
+# levels the DEFs too. The sums of earlier releases stay beside it as their record.
+RELEASED_SUMS := runs/release-1.5.sha256
 .PHONY: check-released-synth check-released check-released-bad
 
 check-released-synth: $(SYNTH_OUT) $(MFIX_SYNTH)
