@@ -13,9 +13,9 @@ Figures
 -------
 
 Every figure that a layout run produces is kept in this one table. The base's
-layout is the one of run 018 (``018-routed-hold-margin``, built at commit 8daeb01
-from a clean checkout), its sign-off of record. Sign-off figures are at SS unless a
-corner is named.
+layout is the one of run 031 (``031-port-reset-scan-enable``), built from the
+working tree at release 1.5 and signed off with ``--record``. Sign-off figures are at
+SS unless a corner is named.
 
 .. list-table::
    :header-rows: 1
@@ -24,38 +24,38 @@ corner is named.
      - value
      - source
    * - setup slack, SS
-     - +34.4 ps
-     - run 018, sign-off
+     - +33.3 ps
+     - run 031, sign-off
    * - hold slack, FF
-     - +17.4 ps
-     - run 018, sign-off
+     - +16.2 ps in shift, +18.4 ps in the functional mode
+     - run 031, sign-off
    * - clock insertion of ``clk`` at SS, min / mean / max
-     - 222.3 / 234.9 / 258.7 ps
-     - ``make views`` on the layout of run 018
+     - 236.4 / 248.3 / 271.3 ps
+     - ``make views`` on the layout of run 031
    * - clock insertion of ``clk`` at FF, min / mean / max
-     - 133.4 / 144.9 / 163.0 ps
-     - ``make views`` on the layout of run 018
+     - 135.1 / 150.0 / 168.2 ps
+     - ``make views`` on the layout of run 031
    * - clock insertion of ``clk_axi`` at SS, min / mean / max
-     - 232.1 / 234.8 / 235.7 ps
-     - ``make views`` on the layout of run 018
+     - 248.3 / 252.2 / 257.2 ps
+     - ``make views`` on the layout of run 031
    * - clock insertion of ``clk_axi`` at FF, min / mean / max
-     - 141.3 / 144.1 / 146.0 ps
-     - ``make views`` on the layout of run 018
+     - 149.4 / 152.4 / 156.5 ps
+     - ``make views`` on the layout of run 031
    * - static IR drop of the tile, fed at the bumps
-     - 1.55% (9.8 mV) on VDD, 2.50% (15.8 mV) on VSS
-     - run 018, sign-off ``ir``
+     - 1.55% (9.8 mV) on VDD, 2.51% (15.8 mV) on VSS
+     - run 031, sign-off ``ir``
    * - power on the workload, SS
-     - 116.9 mW (see Power)
-     - run 018, sign-off ``power``
+     - 117.2 mW (see Power)
+     - run 031, sign-off ``power``
    * - leakage in the timing models
-     - 3.397 mW (SS), 2.483 mW (TT), 2.424 mW (FF)
-     - ``make views`` on the layout of run 018
+     - 3.471 mW (SS), 2.496 mW (TT), 2.432 mW (FF)
+     - ``make views`` on the layout of run 031
    * - spare cells
      - 49 groups, 882 cells, 114.3 um2
-     - ``make check-spares`` on the layout of run 018
+     - ``make check-spares`` on the layout of run 031
    * - scan chains
-     - 16 chains, 11 of 357 flops (inverting) and 5 of 358
-     - ``make views`` on the layout of run 018
+     - 16 chains, 9 of 357 flops (inverting) and 7 of 358
+     - ``make views`` on the layout of run 031
 
 Clocks
 ------
@@ -183,7 +183,7 @@ straps, or a sparser pattern, raise the tile's drop above the figures here.
 The tile's limit is 3% of 0.63 V (18.9 mV) on each rail at SS, for its own drop from
 the bumps down to the cells. The drop of the SoC's grid and package up to the bumps
 comes on top of it. If the SoC holds the whole path to 3%, the tile's drop in the
-table above leaves 1.62% (10.2 mV) on VDD and 0.71% (4.5 mV) on VSS for the SoC's
+table above leaves 1.45% (9.1 mV) on VDD and 0.49% (3.1 mV) on VSS for the SoC's
 share. Otherwise the SoC budgets the two together.
 
 Power on the workload (table above) is at SS with the activity of the sign-off
@@ -221,18 +221,19 @@ cells' and macros' Liberty leakage in the session that writes that model:
 =======  ==========  ===================  ==============
 model    leakage     of it, SRAM macros   conditions
 =======  ==========  ===================  ==============
-SS       3.397 mW    2.320 mW             0.63 V, 100 C
-TT       2.483 mW    2.320 mW             0.70 V, 25 C
-FF       2.424 mW    2.320 mW             0.77 V, 0 C
+SS       3.471 mW    2.320 mW             0.63 V, 100 C
+TT       2.496 mW    2.320 mW             0.70 V, 25 C
+FF       2.432 mW    2.320 mW             0.77 V, 0 C
 =======  ==========  ===================  ==============
 
 The SRAMs have one Liberty view, at typical conditions, so their 128.9 uW each
 stands at every corner, and their share is an estimate. The decap cells of the row
-fill have no Liberty; simulated from the kit's netlists they add 0.44 uW at SS
-(85.8 pF between the rails), which the figures leave out.
+fill have no Liberty; simulated from the kit's netlists they add 0.43 uW at SS
+(82.1 pF between the rails, 36,873 decaps, ``make decap-report`` on run 031's
+layout), which the figures leave out.
 
 On the sign-off workload (the chest loop of the bench, at 1111 ps) the tile draws
-116.9 mW at SS (run 018). Sign-off measures it on the routed netlist with its
+117.2 mW at SS (run 031). Sign-off measures it on the routed netlist with its
 extracted parasitics and the simulated activity of every pin, clocks and gating
 included. For each SRAM it takes the internal power and leakage of the macro's
 typical Liberty view at that activity and adds the stated figure of the
@@ -244,11 +245,13 @@ part                                                      power
 ========================================================  ========
 SRAM macros, from their Liberty view at the activity      46.1 mW
 SRAM macros, the stated figures added                     60.0 mW
-clock network                                             1.66 mW
-registers                                                 3.31 mW
-combinational logic                                       5.80 mW
-total                                                     116.9 mW
-of the total, leakage of all cells and macros             3.46 mW
+clock network                                             1.68 mW
+registers                                                 3.28 mW
+combinational logic                                       6.11 mW
+total                                                     117.2 mW
+of the total, internal power of cells and macros          49.0 mW
+of the total, switching power of the nets                 4.56 mW
+of the total, leakage of all cells and macros             3.58 mW
 ========================================================  ========
 
 Hand-off views
@@ -330,8 +333,8 @@ IRQ_EN bit 1          reads 0, ignores writes          a lost START also sets IR
 ID                    0x4347_0002                      0x4347_0102
 ====================  ===============================  ===============================
 
-For test, scan chain 1 holds two more flops (359), between ``scan_in[1]`` and
-``scan_out[1]``; the other fifteen chains are unchanged, and the chain view in
+For test, scan chain 0 holds two more flops (359), between ``scan_in[0]`` and
+``scan_out[0]``; the other fifteen chains are unchanged, and the chain view in
 ``views/cgra_tile_mfix/`` gives the order.
 
 A driver can read ID bits [15:8] to learn whether LOST is there. A driver written
@@ -358,20 +361,23 @@ AXI4-Lite ports                 1,000 ps on ``clk_axi``
 ``done``, ``irq``               390 ps
 ``rst_n``, ``aclk_phase``,      400 ps
 scan pins in functional mode
-clock insertion of ``clk``,     228.1 / 248.4 / 273.6 ps at SS, 130.7 / 151.7 / 172.3
-min / mean / max                ps at FF (``make views-1ghz``, run 027)
-clock insertion of              241.9 / 244.3 / 246.7 ps at SS, 146.8 / 149.0 / 151.0
+hold slack, FF                  +17.6 ps (sign-off, run 031)
+clock insertion of ``clk``,     236.5 / 258.9 / 296.6 ps at SS, 136.3 / 157.1 / 180.3
+min / mean / max                ps at FF (``make views-1ghz``, run 031)
+clock insertion of              247.5 / 252.4 / 255.8 ps at SS, 145.5 / 150.2 / 152.8
 ``clk_axi``                     ps at FF
-leakage in the timing models    3.627 mW (SS), 2.518 mW (TT), 2.446 mW (FF)
-power on the workload, SS       132.0 mW, of it 117.7 mW SRAM macros with the stated figures at 1 GHz and
-                                2.3 mW clock network (sign-off ``power``, run 027)
-static IR drop, fed at the      2.85% (17.9 mV) on the worse rail (sign-off ``ir``, run 027)
+leakage in the timing models    3.870 mW (SS), 2.560 mW (TT), 2.473 mW (FF)
+power on the workload, SS       132.5 mW, of it 117.7 mW SRAM macros with the stated figures at 1 GHz and
+                                2.3 mW clock network (sign-off ``power``, run 031)
+static IR drop, fed at the      2.86% (18.0 mV) on the worse rail (sign-off ``ir``, run 031)
 bumps
 ==============================  ====================================================
 
-The SoC's budgets at the tile's boundary are otherwise the second revision's. The
-grade's scan chains are 16 as before, stitched on its own placement, so the test
-program takes their lengths and order from the grade's chain view.
+The SoC's budgets at the tile's boundary are otherwise the second revision's. We
+have not timed the grade flat inside a top, so these notes give no flat hold figure.
+The SoC checks the tile's internal hold in its own flat timing against the sign-off
+hold above. The grade's scan chains are 16 as before, stitched on its own placement,
+so the test program takes their lengths and order from the grade's chain view.
 
 The one-row derivative
 ----------------------
@@ -394,16 +400,16 @@ AXI4-Lite ports                 1,000 ps on ``clk_axi``
 ``done``, ``irq``               390 ps
 ``rst_n``, ``aclk_phase``,      445 ps
 scan pins in functional mode
-clock arrival at the            185.0 / 195.2 / 215.6 ps at SS, 107.9 / 121.6 /
-registers, ``clk``, min /       135.3 ps at FF (``make views-r1``, run 029)
+clock arrival at the            210.8 / 222.5 / 248.1 ps at SS, 124.2 / 134.9 /
+registers, ``clk``, min /       154.4 ps at FF (``make views-r1``, run 031)
 mean / max
-clock arrival, ``clk_axi``      193.7 / 196.3 / 198.6 ps at SS, 119.2 / 122.4 /
-                                124.0 ps at FF
-leakage in the timing models    2.340 mW (SS), 1.881 mW (TT), 1.853 mW (FF)
-power on the workload, SS       95.0 mW, of it 85.9 mW SRAM macros with the stated
-                                figures (sign-off ``power``, run 029)
+clock arrival, ``clk_axi``      220.9 / 222.4 / 223.5 ps at SS, 130.3 / 133.0 /
+                                134.9 ps at FF
+leakage in the timing models    2.392 mW (SS), 1.888 mW (TT), 1.857 mW (FF)
+power on the workload, SS       95.3 mW, of it 85.9 mW SRAM macros with the stated
+                                figures (sign-off ``power``, run 031)
 static IR drop, fed at the      2.31% (14.6 mV) on the worse rail (sign-off ``ir``,
-bumps                           run 029)
+bumps                           run 031)
 ==============================  ====================================================
 
 The bump lattice is the one assumed for the other levels (each rail's bumps over

@@ -1,6 +1,90 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 mends two faults that every level of release 1.4 carried, and builds
+all five levels again from the RTL. Their functions, pins, outlines and budgets are
+release 1.4's.
+
+- A core reset lost a block-transfer write beat that the port had taken at the
+  edge at which its readies fall, whenever reads or a bank held by a store's merged
+  write were still ahead of it. The port now performs every write it has taken, in
+  the first cycles of the reset or, after a reset of two cycles, in the first cycle
+  after it, ahead of any later beat (interface, Resets at the ports). Read requests
+  and owed responses are still dropped in reset.
+- The constraints held ``scan_en`` by case analysis, so its paths to the SE pins
+  and clock-gate test pins were timed at no corner. Both modes now time them, with
+  445 ps outside the tile in the functional mode (400 ps in the grade) and 4000 ps
+  in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - second revision
+     - metal-fix revision
+     - 1 GHz grade
+     - one-row derivative
+   * - layout
+     - run 031
+     - run 031 (ECO on the base's)
+     - run 031 (metal fix on the second revision's)
+     - run 031
+     - run 031
+   * - sign-off with ``--record``
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - setup / hold slack
+     - +33.3 / +16.2 ps
+     - +33.8 / +16.1 ps
+     - +33.8 / +16.3 ps
+     - +30.3 / +17.6 ps
+     - +14.4 / +16.6 ps
+   * - throughput of the loop set
+     - 10.597 (floor 9.6)
+     - 10.597 (floor 9.6)
+     - 10.597 (floor 9.6)
+     - 10.597 (floor 9.6)
+     - 6.503 (floor 6.4)
+   * - hand-off views
+     - ``views/cgra_tile/``
+     - ``views/cgra_tile_eco/``
+     - ``views/cgra_tile_mfix/``
+     - ``views/cgra_tile_1ghz/``
+     - ``views/cgra_tile_r1/``
+
+What changed from 1.4:
+
+- ``rtl/bt_port.sv``: in a core reset the write head goes whatever reads wait
+  ahead of it, and the write count is cleared in the reset's third cycle.
+- A bench of its own for writes across a core reset (``make bench-port-reset``,
+  ``make bench-port-reset-bad``), counted by sign-off for coverage and mutants on
+  every level and run in CI.
+- ``constraints/func*.sdc`` and ``constraints/shift.sdc`` hold ``scan_en`` by no
+  case analysis, and placement's repair builds its tree.
+- The metal fix's patch takes two word bits and the ID select's complement in
+  place of nets that the rebuilt second revision lacks, and its touched nets are
+  routed first, so that no other net's M6 to M9 wiring moves.
+- The grade's clock ECO splits a leaf again while a sink stays over 55 ps, gives
+  the fetch group two buffers of useful skew, and is followed by a repair at SS and
+  FF. The grade's hold at FF is +17.6 ps, against +5.3 ps in release 1.4.
+- ``make check-released`` holds all five levels to run 031's sums.
+
+Sign-off: run 031 built the five levels in the working tree, and each level's
+``make signoff-*`` with ``--record`` read SIGNOFF PASS with every own check.
+``signoff run --release`` was not run on this release.
+
+Open:
+
+- ``signoff run --release`` on every level, from a clean checkout.
+- The one-row level's channel estimation has 1.6% of margin over the floor.
+
 Release 1.4
 -----------
 

@@ -416,6 +416,52 @@ with a changed mark, and ``bench-r1-unbuilt-bad`` gives it RTL whose context ran
 covers only the built pairs (no stall) or drops address bit 10 (an unbuilt write
 lands in a built pair). The cut range passed every other run.
 
+Writes across a core reset
+--------------------------
+
+A bench of its own (``tb/cgra_tile_port_reset_tb.sv``, ``make bench-port-reset``)
+offers block-transfer traffic at every edge around core resets and checks that every
+write beat taken up to the edge at which the readies fall reaches the memory, on
+every design file (two rows, the metal-fix setting, the 1 GHz grade and one row). It
+drives the pins only. A beat counts as accepted at a rising edge with valid and ready
+both high, and after each reset every word written is read back over the port and
+compared with the last beat accepted there, with the instruction staging register
+followed as the accepted beats leave it. Each run also requires both readies to stay
+low from the edge after their fall to at least ``h + 2``, and counts a response that
+never comes or a port that never settles as a hang. Read data are not checked,
+since the interface lets the port drop owed responses in reset.
+
+=====================================  ==================================================
+run                                    what it covers
+=====================================  ==================================================
+``test=writes_alone`` (both phases)    a write beat at every edge and no reads, pulses
+                                       of 1 to 6 cycles at 8 offsets each
+``test=directed`` (both phases)        writes to new words and reads of 0xF000 at every
+                                       edge, so that reads wait ahead of the last writes;
+                                       16 words filled with old data first, pulses of 1
+                                       to 6 cycles at 8 offsets each
+``test=staging`` (both phases)         as ``directed``, with a low instruction half
+                                       taken 0 to 2 edges before the fall, then its high
+                                       half after the reset and both halves read back
+``test=random`` (two seeds)            random valids and addresses over scratchpad,
+                                       instruction halves, context pairs and unmapped
+                                       words, random response ready, 40 resets of 1 to 14
+                                       cycles at random phases
+``test=store`` (both phases)           a loop whose slots store to bank 0 every cycle,
+                                       started over AXI4-Lite, with bank-0 beats queued
+                                       behind reads, pulses of 1 to 4 cycles; the loop's
+                                       own stores are checked too
+=====================================  ==================================================
+
+A run also fails when, for some pulse length, no offset got a write beat taken at
+the readies' fall, so a run cannot pass without reaching the case. On the RTL before
+the port drained its writes in reset, 32 of the 40 runs failed with that beat lost
+(the 8 ``writes_alone`` runs passed, as expected), and after it all 40 pass in about
+27 s with the builds. ``make bench-port-reset-bad`` reverts the write head's reset
+term in a copy of the RTL and requires ``directed`` to fail and ``writes_alone`` to
+pass. Sign-off counts the bench for coverage and mutants on every level
+(``[[extra_bench]]``), and CI runs both targets.
+
 Known weaknesses
 ----------------
 
@@ -445,6 +491,13 @@ Known weaknesses
   Four of the eight held late-word reads read words that are 0, so a mix-up among
   those four would pass. The bad-input targets build with the simulator's own model
   of the clock-gate cell, not with sign-off's build.
+- The core-reset bench sees the pins only, so it infers, and does not see, that
+  reads were queued ahead of a write. Its runs take a beat at the readies' fall in a
+  third to a half of the resets (``directed`` 24 of 48, ``staging`` 36 of 108,
+  ``store`` 8 of 24, ``random`` 36 of 80). It sends context beats only while the
+  tile is idle, stores to one bank with one constant value, never resets
+  ``s_axi_aresetn``, runs two seeds of random traffic, and simulates in two states,
+  so an unknown is not seen.
 - The Booth multiplier is proved equal to the released one by no formal check: the
   equivalence checker found no relation between their registers, and a two-cycle SAT
   check ran out of its 600 s. ``make mul16-booth-test`` compares 7.8 million

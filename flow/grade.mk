@@ -82,9 +82,9 @@ endef
 # A hold floor above what the stage left must stop it.
 .PHONY: clock-eco-floor-bad
 clock-eco-floor-bad: $(CLOCK_ECO_OUT)
-	! python3 scripts/stage_floor.py --dir $(BUILD)/clock_eco --setup-floor $(CLOCK_ECO_SETUP_FLOOR) --hold-floor 10 \
+	! python3 scripts/stage_floor.py --dir $(BUILD)/clock_eco --setup-floor $(CLOCK_ECO_SETUP_FLOOR) --hold-floor 30 \
 	    > $(BUILD)/clock_eco/floor_bad.txt 2>&1
-	grep "hold at FF .* is below the floor of 10.0 ps" $(BUILD)/clock_eco/floor_bad.txt
+	grep "hold at FF .* is below the floor of 30.0 ps" $(BUILD)/clock_eco/floor_bad.txt
 
 # With no leaf split, the routed layout's late sinks must stop the stage.
 .PHONY: clock-eco-bad

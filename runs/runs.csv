@@ -31,3 +31,10 @@ date,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 2026-12-21,028-r1-floorplan,a5f14c2,grt,8.2,0.0,,0.0054,,,one-row level at global route over three seeds each: top-row macros at the tier's foot -65.1 -61.6 ps and one seed unroutable; at its head +5.3 +7.1 -34.7 ps; in its middle +7.8 +5.9 -315.4 ps; central-file boxes -124 to -28 ps; head and seed 2 kept; with its own spare list +8.2 ps and 0.54% of gcells over capacity
 2026-12-21,029-r1-routed,a5f14c2,signoff partial,27.4,0.0,17.5,0,0,15598,one-row level routed (0 router violations); sign-off without the function and project checks 22 passed (IR 2.31% power 95.0 mW DRC 0 and 42793 stock markers); every own check passed; routed netlist EQUIVALENT (1191 points 60 s); bench 6.503 ops per cycle coverage 100/100 mutants 30/30 20/20 in the bench's own runs
 2026-12-21,030-release-1.4,39329f6,signoff,27.4,0.0,17.5,0,0,15598,one clean checkout: make signoff-r1 signoff-1ghz signoff signoff-eco signoff-mfix each SIGNOFF PASS with --record and every own check (28 28 28 29 29 checks); check-released: all twelve released files equal; signoff run --release SIGNOFF PASS for cgra_tile_r1 (29) and cgra_tile_eco (30); release runs of cgra_tile cgra_tile_mfix and cgra_tile_1ghz not run; figures of the one-row level
+2026-12-22,031-port-reset-scan-enable,624e3b8,signoff timing partial,-1009.2,,,,,,release 1.4's base layout timed with scan_en free of its case analysis: sign-off slack fails at -1009.2 ps SS (-480.6 TT -188.6 FF) from scan_en to the array units' clock-gate SE pins; 3949 of 18373 endpoints; the repair had built scan_en as a chain of 20 buffers
+2026-12-22,031-port-reset-scan-enable,61acb2e,grt,-99.1,-4966.4,11.7,,,,1 GHz grade at global route after the port's mend and with scan_en timed: seed 1 -117.7 ps TNS -19.9 ns; seed 2 -106.4 ps TNS -23.9 ns; seed 3 -99.1 ps TNS -5.0 ns (its route ended at -23.9 ps own); scan_en held at 0 during global placement on seed 1 -154.8 ps; seed 1 kept
+2026-12-22,031-port-reset-scan-enable,71dc6a5,signoff,33.3,0.0,16.2,0,0,18580,base rebuilt from the port's mend with scan_en timed: SIGNOFF PASS 29 checks with --record and every own check; IR 1.55% VDD 2.51% VSS; 117.2 mW; SLVT 20.9%; utilization 56.3% routed; 55425 stock-class DRC markers; routed netlist EQUIVALENT (1423 points); scan_en worst +35.6 ps setup +35.9 ps hold (own)
+2026-12-22,031-port-reset-scan-enable,71dc6a5,signoff,30.3,0.0,17.6,0,0,19381,1 GHz grade: clock ECO split one leaf twice and put the fetch group behind two buffers; repair at SS and FF after it took the stage's reads from -14.9/+17.3 to +16.9/+17.8 ps; SIGNOFF PASS 29 checks with --record and every own check; IR 2.86%; 132.5 mW; SLVT 25.9%; utilization 61.2%
+2026-12-22,031-port-reset-scan-enable,71dc6a5,signoff,14.4,0.0,16.6,0,0,15488,one-row level rebuilt: SIGNOFF PASS 29 checks with --record and every own check; IR 2.11% VDD 2.31% VSS; 95.3 mW; SLVT 11.9%; utilization 54.4%; bench 6.503 ops per cycle
+2026-12-22,031-port-reset-scan-enable,71dc6a5,signoff,33.8,0.0,16.1,0,0,18578,second revision by make eco on the rebuilt base: SIGNOFF PASS 30 checks with --record and every own check (its first run had no --record and failed the record check alone); 153 added 245 removed 7 resized 0 moved (0.59%) 441 nets rerouted; IR 2.51%
+2026-12-22,031-port-reset-scan-enable,e37600b,signoff,33.8,0.0,16.3,0,0,18578,metal-fix revision re-planned on the rebuilt second revision: SIGNOFF PASS 30 checks with --record; 35 spares used 76 nets rerouted masks M2 to M5 and V1 to V4 only; routed netlist EQUIVALENT to the changed RTL (1423 points 24 s); check-mfix-except refused the except list's order until make mfix-except rewrote it
