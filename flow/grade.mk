@@ -37,11 +37,11 @@ $(ROUTE_OUT) $(FINAL_OUT): override PNR_THREADS := 8
 CLOCK_ECO_SLEW := 55
 CLOCK_ECO_ROUNDS := 3
 # The fetch group (f1_pc, f1_valid, bundle_valid) takes the branch decision from
-# the bundle and the context word of D. On the layout rebuilt from the port's mend
-# its setup read -3.5 ps at sign-off (7 endpoints), with over 160 ps on its own
-# launch, so its clock comes two buffers later (one gave 10 ps at SS). The whole
-# group moves, so that its paths inside keep their hold, and the repair after the
-# split mends the hold that paths from outside the group lose.
+# the bundle and the context word of D. Its setup is the routed grade's shortest
+# (sign-off -3.5 ps on 7 endpoints without this step, run 031), with over 160 ps on
+# its own launch, so its clock comes two buffers later (one gives about 10 ps at
+# SS). The whole group moves, so that its paths inside keep their hold, and the
+# repair after the split mends the hold that paths from outside the group lose.
 CLOCK_ECO_LATE       := u_seq.f1_pc* u_seq.f1_valid* u_seq.bundle_valid*
 CLOCK_ECO_LATE_STEPS := 2
 CLOCK_ECO_OUT  := $(BUILD)/clock_eco/clock_eco.odb

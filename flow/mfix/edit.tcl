@@ -65,9 +65,8 @@ foreach name $names {
 }
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
-# The router also moves wires of other nets to make way, which put two vias to M6
-# on such nets in the layout rebuilt from the port's mend, so the touched nets are
-# routed first.
+# The router also moves wires of other nets to make way, and can put vias to M6 on
+# them, so the touched nets are routed first and give way last.
 route_change_first $out/drc.rpt $::env(ROUTE_TIME_LIMIT) $names
 
 # The router's mending may move wires of other nets, so it runs only on markers.
