@@ -151,5 +151,9 @@ configuration because the plan listed the two spare flops in the other order;
 (README), ``make port-slack`` the port groups and scan_en, and ``make decap-report``
 the base's row fill (36,873 decaps, 82.1 pF at SS).
 
-Not run: ``signoff run --release`` on any level of this release, a clean checkout's
-build of all five levels, and CI in a clean clone (CI runs on the landing).
+A clean clone of commit a11591a ran ``.ci/run`` with an empty home folder on an
+otherwise idle machine: 24 passed, 0 failed, in 17 minutes 34 seconds, the
+core-reset bench and its bad input among them.
+
+Not run: ``signoff run --release`` on any level of this release, and a clean
+checkout's build of all five levels.
