@@ -705,8 +705,9 @@ Review of release 1.3
      - Release 1.4 runs every level's sign-off with ``--record`` and
        ``--release`` from one clean checkout. All five record runs passed with
        every own check on one clean checkout of 39329f6; the release runs of some
-       levels did not fit in the session and are listed in run 030.
-     - run 030
+       levels did not fit in the session and are listed in run 030. Release 1.5's
+       release runs read SIGNOFF PASS on all five levels from one clean checkout.
+     - runs 030 and 031
    * - H3
      - The grade's clock ECO split four leaves for slew and took hold at FF from
        +16.7 to +5.3 ps without reading hold.

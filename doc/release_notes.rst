@@ -77,12 +77,13 @@ What changed from 1.4:
 - ``make check-released`` holds all five levels to run 031's sums.
 
 Sign-off: run 031 built the five levels in the working tree, and each level's
-``make signoff-*`` with ``--record`` read SIGNOFF PASS with every own check.
-``signoff run --release`` was not run on this release.
+``make signoff-*`` with ``--record`` read SIGNOFF PASS with every own check. A
+clean checkout of commit a2e1864 built all five levels byte for byte equal to them,
+and ``signoff run --release`` read SIGNOFF PASS on each level there, with ``lock``
+compared.
 
 Open:
 
-- ``signoff run --release`` on every level, from a clean checkout.
 - The one-row level's channel estimation has 1.6% of margin over the floor.
 
 Release 1.4

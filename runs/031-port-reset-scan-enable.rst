@@ -155,5 +155,25 @@ A clean clone of commit a11591a ran ``.ci/run`` with an empty home folder on an
 otherwise idle machine: 24 passed, 0 failed, in 17 minutes 34 seconds, the
 core-reset bench and its bad input among them.
 
-Not run: ``signoff run --release`` on any level of this release, and a clean
-checkout's build of all five levels.
+Release runs from a clean checkout
+----------------------------------
+
+A clean clone of commit a2e1864, beside the folder that holds the locked limits so
+that ``lock`` is compared, built all five levels into an empty build folder (``make
+gds views``, ``make eco views-eco``, ``make mfix views-mfix``, ``make grade-gds
+grade-views``, ``make r1-gds r1-views``). ``make check-released`` there found all
+fifteen files equal to run 031's sums, so the clone's layouts are the working tree's
+byte for byte. ``signoff run --release`` then ran on each level, one at a time:
+
+==================  =====================================  =======
+level               ``signoff run --release``               minutes
+==================  =====================================  =======
+``cgra_tile_r1``    SIGNOFF PASS, 30 checks; record 18/18  14
+``cgra_tile_1ghz``  SIGNOFF PASS, 30 checks; record 18/18  16
+``cgra_tile``       SIGNOFF PASS, 30 checks; record 18/18  11
+``cgra_tile_eco``   SIGNOFF PASS, 31 checks; record 18/18  11
+``cgra_tile_mfix``  SIGNOFF PASS, 31 checks; record 18/18  14
+==================  =====================================  =======
+
+``lock`` passed on every level. A release run counts no extra bench, so coverage
+and mutants there were met by each level's own bench without the core-reset bench.

@@ -38,3 +38,4 @@ date,run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,notes
 2026-12-22,031-port-reset-scan-enable,71dc6a5,signoff,14.4,0.0,16.6,0,0,15488,one-row level rebuilt: SIGNOFF PASS 29 checks with --record and every own check; IR 2.11% VDD 2.31% VSS; 95.3 mW; SLVT 11.9%; utilization 54.4%; bench 6.503 ops per cycle
 2026-12-22,031-port-reset-scan-enable,71dc6a5,signoff,33.8,0.0,16.1,0,0,18578,second revision by make eco on the rebuilt base: SIGNOFF PASS 30 checks with --record and every own check (its first run had no --record and failed the record check alone); 153 added 245 removed 7 resized 0 moved (0.59%) 441 nets rerouted; IR 2.51%
 2026-12-22,031-port-reset-scan-enable,e37600b,signoff,33.8,0.0,16.3,0,0,18578,metal-fix revision re-planned on the rebuilt second revision: SIGNOFF PASS 30 checks with --record; 35 spares used 76 nets rerouted masks M2 to M5 and V1 to V4 only; routed netlist EQUIVALENT to the changed RTL (1423 points 24 s); check-mfix-except refused the except list's order until make mfix-except rewrote it
+2026-12-22,031-port-reset-scan-enable-release,a2e1864,signoff release,33.3,0.0,16.2,0,0,18580,one clean clone beside the locked limits built all five levels byte-equal to run 031's sums (check-released 15 of 15); signoff run --release SIGNOFF PASS on cgra_tile_r1 (30) cgra_tile_1ghz (30) cgra_tile (30) cgra_tile_eco (31) cgra_tile_mfix (31) with lock and record 18 of 18 each; figures of the base
